@@ -190,7 +190,12 @@ Feedback
 
 No feedback is cumulative, because queue pairs share a slice's PSN space.
 An ACK acknowledges exactly the one PSN it names. Type 3 carries only a
-sample and reaches no slice.
+sample and reaches no slice. Feedback must not name a PSN whose transmit
+descriptor has not yet been taken from ``tx_out`` (a receiver cannot
+produce it), and the block's behaviour for such feedback is not defined.
+Feedback must also reach the block before the slice has sent 64,512 more
+packets (about 322 us at full rate), since after that the same PSN names a
+newer packet.
 
 Slice operation
 ---------------
@@ -219,7 +224,8 @@ Acknowledgment
 
 NACK
    A NACK for a PSN in the window that is not acknowledged and has no replay
-   pending queues a replay, unless its ``retry`` differs from the PSN's
+   pending (the pending bit belongs to the table slot ``psn mod WINDOW``)
+   queues a replay, unless its ``retry`` differs from the PSN's
    current retry count, in which case it reports a copy that was already
    replayed and is dropped. Every dropped NACK is counted.
 
@@ -228,8 +234,9 @@ Timeout
    finished and that have no replay pending. A PSN sent (or last replayed)
    ``timeout`` x 64 cycles ago or more is queued for replay. The scan only
    runs while the timeout scan enable is set and ``timeout`` is not zero.
-   A PSN may be queued up to 4,096 cycles later than its deadline, since
-   the scan shares the PSN banks with traffic.
+   While the replay queue has room, a PSN is queued at most 4,096 cycles
+   later than its deadline, since the scan shares the PSN banks with
+   traffic.
 
 Replay
    A queued replay whose PSN was acknowledged meanwhile, or that lies behind
@@ -262,17 +269,20 @@ where it is above 0, so that a path left unused after congestion is tried
 again.
 
 The table accepts at most one sample in four cycles. A sample that arrives
-within three cycles of the last accepted one, or while the update buffer is
-full, is dropped and counted. Its feedback message is otherwise handled as
-usual.
+within three cycles of the last accepted one is dropped and counted as a rate
+drop. Otherwise a sample that arrives while the update buffer is full is
+dropped and counted as a full drop. Its feedback message is handled as usual
+in both cases. ``gain``, ``rtt_shift``, ``ecn_penalty`` and the aging turn
+are taken when a sample is accepted, and the aging count starts again from
+zero each time it reaches ``age_period``.
 
 Latency
 -------
 
 Latency is counted in ``core_clk`` cycles from the edge where a transfer on
-the input stream is taken to the first edge where the resulting
-``tx_out_valid`` is high, with ``tx_out_ready`` held high, every queue
-empty and the block idle beforehand.
+the input stream is taken to the edge where the resulting ``tx_out``
+transfer is taken, with ``tx_out_ready`` held high, every queue empty and
+the block idle beforehand.
 
 .. list-table::
    :header-rows: 1
@@ -371,13 +381,20 @@ ignored, and nodes send 0).
      - 7:0
      - write data, or read data on the way out
 
-A node that sees a frame with ``done`` clear and ``hop`` 0 handles it: a
+Register bits that the tables below do not name read as 0 and ignore
+writes. A node that sees a frame with ``done`` clear and ``hop`` 0 handles it: a
 write updates the register (writes to read-only or unused addresses are
 ignored), a read replaces byte 2 with the register's value (0 for an unused
 address), and it sets ``done``. A node that sees ``done`` clear and ``hop``
 above 0 passes the frame on with ``hop`` less one. Frames with ``done`` set
 pass unchanged. A frame therefore leaves ``ring_out`` five cycles after it
 entered, with ``done`` set if it found its node.
+
+Multi-byte registers are separate bytes to the ring. A 16-bit status
+count can change between the reads of its two bytes, so software reads the
+high byte again to check it. The two bytes of ``timeout`` reach the core in
+separate transfers, so the timeout scan is disabled while ``timeout`` is
+changed.
 
 Configuration written on the ring reaches the core logic within 300 ns,
 because each node copies its whole configuration to the core by a request
@@ -403,7 +420,7 @@ Top node registers (hop 0):
      - ``control``
      - RW
      - 0x00
-     - bit 1: clock-gate override (opens the top's root clock gates)
+     - bit 1: clock-gate override (opens the top's root clock gate)
    * - 0x02
      - ``gain``
      - RW
@@ -551,9 +568,11 @@ synchronizes each one locally and acts on it synchronously.
        traffic goes on under default configuration. The ring takes frames
        again 4 ring cycles after the reset ends
 
-While ``core_rst_n`` is low, ``desc_in_ready`` and ``fb_in_ready`` are low
-and ``tx_out_valid`` is low. While ``ring_rst_n`` is low, ``ring_out_frame``
-is low and ring input is ignored. The core ignores a configuration transfer
+Because each reset passes a two-flop synchronizer, its effect starts two or
+three edges of its own clock after the pin falls and ends two or three edges
+after the pin rises. From then on, while ``core_rst_n`` is low,
+``desc_in_ready``, ``fb_in_ready`` and ``tx_out_valid`` are low, and while
+``ring_rst_n`` is low, ``ring_out_frame`` is low and ring input is ignored. The core ignores a configuration transfer
 while it sees ``ring_rst_n`` low, so a ring reset never tears a word it is
 taking.
 

@@ -1,0 +1,216 @@
+Kindia-RTX design review
+========================
+
+The plan was reviewed before any design work, by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it step by step (area and pins against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans and the
+design's own hazards), recomputed its budgets and reported only faults they
+could show with a failing case. Findings R1 to R13 come from that review and
+S1 to S6 from a second reading of the plan. Each was settled in the plan,
+which is now the specification, and each names the run or model that must
+show it. The status column records the plan only. Run results are added as
+the runs are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - A SACK for a PSN arrives between its replay's entry read (path 3) and
+       entry write (path 9). The retire engine reads the stale entry and
+       decrements path 3 a second time, and path 9 is never decremented.
+     - serious
+     - A compare table holds the PSNs between a replay's entry read and
+       write, and a retirement of such a PSN waits for the write.
+     - pipeline model, ``test=replay``
+     - fixed in the plan
+   * - R2
+     - One queue pair streams to one destination. A late path-table answer
+       delays packet A's +1, packet B reads the row before it, both take
+       path 0, and at 254 the count wraps.
+     - serious
+     - Selection takes the newest count row (SRAM data merged with every
+       earlier operation in flight), finishes in order and applies the
+       255 mask to that row.
+     - pipeline model, ``test=hotrow``
+     - fixed in the plan
+   * - R3
+     - An idle slice's root gate is closed and its ready register holds 1.
+       The spine hands over a descriptor that the gated input register never
+       captures. Feedback and a ring write are lost the same way.
+     - serious
+     - Valid and credit pin registers, synchronizers and the enable flop run
+       on the ungated clock, data pin registers sit behind fine gates opened
+       by the incoming valid, and raw pin valids and the ring wake are enable
+       terms. The latency budget allows two cycles for waking (15 of 16 and
+       18 of 22).
+     - ``test=latency`` from idle, ``test=idle``, ``test=ring`` (write to an
+       idle slice)
+     - fixed in the plan
+   * - R4
+     - Every slice sends to one destination, so its bank is read every cycle
+       and an update, which rewrites the whole 128-bit row, never gets a
+       cycle. Scores freeze under incast.
+     - serious
+     - A four-row write-back score cache answers cached rows without the
+       bank, takes old rows from the response bus and writes back in free
+       cycles. The response bus carries a slice mask.
+     - ``test=incast``
+     - fixed in the plan
+   * - R5
+     - QP A sends PSNs 10 and 12 to destination 1, QP B sends PSN 11 to
+       destination 2 and it is lost. A cumulative ACK through 12 retires
+       PSN 11 without a replay.
+     - serious
+     - No feedback is cumulative. An ACK names one PSN and a SACK block sets
+       only its own bits.
+     - message model, ``test=window``
+     - fixed in the plan
+   * - R6
+     - A slice reset while idle, or from a random power-up state, computes
+       its root enable from flops that read 0, so the synchronous reset gets
+       no clock edges. Fine gates from synthesis do the same.
+     - serious
+     - The synchronized reset is a term of every gate enable, root and fine,
+       and the minimum reset length counts the synchronizer, the enable flop
+       and the gate.
+     - ``test=resets`` from idle, mid-traffic and a random start, and its
+       gate-level run on the final netlist
+     - fixed in the plan
+   * - R7
+     - In shift the root enable flop loads chain data, and a 0 closes the
+       gate while ungated flops keep shifting. Yosys ties every ICG's SE
+       to 0.
+     - serious
+     - SE of every ICG is driven from ``scan_en``, found by a cell query
+       after ``clockgate``, and ``scan_en`` is left free in the shift
+       constraints.
+     - scan shift simulation through every chain, CI floorplan and scan
+       check
+     - fixed in the plan
+   * - R8
+     - The timeout scan and a repeated NACK both queue one PSN. Both replays
+       decrement path 3 and add to two new paths, so one count wraps and
+       another never drains. Spread out, each duplicate costs a retry.
+     - serious
+     - A replay-pending vector drops a second push, and the scan skips
+       pending PSNs.
+     - message model, pipeline model, ``test=replay``
+     - fixed in the plan
+   * - R9
+     - ``ring_rst_n`` falls while the core is taking the retry limit, and
+       the core keeps a mix of old and default bits.
+     - serious
+     - The core synchronizes ``ring_rst_n`` from the pin and ignores the
+       request while it sees the reset, which is well before the ring logic
+       changes.
+     - ``test=resets`` (ring reset in each cycle of a ring-to-core
+       transfer)
+     - fixed in the plan
+   * - R10
+     - A send and a retirement on one hot row take four accesses in four
+       cycles, so a 64-bit SACK block leaves a backlog that stops the
+       window.
+     - serious
+     - The count write applies a delta to every lane, and retirements gather
+       in a pending-delta register per bank that is folded into the next
+       write to the row.
+     - ``test=incast`` (window progress at full rate)
+     - fixed in the plan
+   * - R11
+     - With random QP hashes a slice's intake sometimes empties and its start
+       is lost, so 800 Mpps has no headroom.
+     - moderate
+     - Four-entry intake queues. 800 Mpps is specified for load that keeps
+       every slice busy, as the requirements derive it. A faster start rate
+       was not taken, because it breaks the count bank's budget on a hot row.
+     - ``test=workload`` (``FIGURE tx_mpps``), ``test=random``
+       (``FIGURE random_mpps``)
+     - fixed in the plan
+   * - R12
+     - The cell ceiling is twice each level's estimate, and the size check
+       allows 1.5 times that, three times the estimate in all.
+     - minor
+     - None. The ceiling allows for synthesis settings, and the planned size
+       is met by setting ``WINDOW`` at trial synthesis and reporting the
+       count against the estimate.
+     - cell count in the run table at every synthesis (flow run)
+     - settled in the plan
+   * - R13
+     - A functional workload opens a fine gate only when its register loads,
+       so IR is taken below the defined peak. With same-rail bumps 71 um
+       apart at about 1.2 W/mm², the top's drop is near 1.9%.
+     - serious
+     - A clock-gate override that the peak workload sets (root gates only,
+       see S6). The IR budget is split 1.9% at the top and 0.5% in a
+       partition, and M8 and M9 are sized for the bump spacing.
+     - ``signoff`` ir at both levels, ``test=workload``
+     - fixed in the plan
+   * - S1
+     - Intake gives PSN 1024 row 0, which still holds long-retired PSN 0.
+       Before PSN 1024's entry is written, the timeout scan reads the row and
+       queues a replay. It goes out with PSN 0's queue pair and handle, takes
+       PSN 0's destination count from 0 to 255 and overwrites the new entry.
+     - serious
+     - The scan visits only PSNs from the base up to the written pointer,
+       the newest PSN whose first entry write has finished.
+     - ``test=timeout``, message model
+     - fixed in the plan
+   * - S2
+     - PSN 100 times out on path 3 and is replayed on path 5. The NACK for
+       the path 3 copy then arrives, so the replay masks path 5 and may pick
+       the failed path 3. NACKs repeated 25 cycles apart use up the retry
+       count of a packet that is being delivered.
+     - serious
+     - Every transmit descriptor carries its retry count and the NACK returns
+       it. The replay engine drops a NACK whose retry differs from the
+       entry's.
+     - ``test=replay`` (late NACK for an older copy), message model
+     - fixed in the plan
+   * - S3
+     - Congestion lifts one path's score to 200 against 20. The path never
+       wins again, so it gives no samples, and its score stays until a core
+       reset. Traffic narrows onto fewer paths over time.
+     - moderate
+     - Every ``age_period``-th accepted sample also lowers the other scores
+       of its row by one (default 16, 0 off).
+     - ``test=ring`` (score aging)
+     - fixed in the plan
+   * - S4
+     - After ``core_rst_n`` alone, the core's copy of the configuration is
+       back at its defaults while the ring still shows the programmed values,
+       and nothing copies them again.
+     - serious
+     - The configuration handshake runs continuously and copies the whole
+       word each round. After a core reset the ports stay not ready until the
+       first word has arrived.
+     - ``test=resets`` (configuration after a core reset alone)
+     - fixed in the plan
+   * - S5
+     - ``core_rst_n`` falls three core cycles before the ring takes a status
+       word. The holding register clears as the ring samples it, and the ring
+       keeps a mixed value. A reset shorter than the handshake lets the core
+       load a new word while the ring still acts on the old request.
+     - moderate
+     - The status holding register has no reset and is not loaded by a core
+       reset. The minimum core reset is 100 ns, longer than the ring's whole
+       round trip.
+     - ``test=resets`` (core reset in each cycle of a core-to-ring transfer)
+     - fixed in the plan
+   * - S6
+     - The override forces every fine gate open. Synthesis removed their hold
+       paths, so an idle descriptor queue entry loads the bus every cycle,
+       and the peak workload corrupts the netlist that must give the power
+       and IR figures.
+     - serious
+     - The override opens the root gates only. Fine gates follow their
+       enables in the peak workload.
+     - ``test=workload`` on the final netlist, ``signoff`` power and ir
+     - fixed in the plan

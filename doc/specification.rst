@@ -1,0 +1,1041 @@
+Kindia-RTX specification
+========================
+
+Kindia-RTX is the retransmission and replay engine of a 400 Gb/s RDMA NIC.
+It takes new-packet descriptors from the QP scheduler, picks one of 16 paths
+(entropy values) for each packet, keeps every packet until the receiver
+acknowledges it, and sends a lost packet again on a different path after a
+NACK or a timeout. It is built in ASAP7 for an 800 MHz core clock and sends
+one transmit descriptor per cycle (800 Mpps) when every slice has work.
+
+The block is one top level, ``kindia_rtx``, which we call the spine, and four
+copies of one hardened partition, ``rtx_slice``. Each slice owns a quarter of
+the queue pairs and does all the per-packet work for them. The spine steers
+traffic to the slices, holds the path-quality table that every slice reads,
+and merges the four transmit streams. Ports, fields, registers, latency and
+the outcome wherever two requests meet are given in the interface document,
+and this specification refers to its sections rather than repeating them.
+
+Overview and data flow
+----------------------
+
+A new packet goes through the block in six steps:
+
+1. The spine takes the descriptor into a two-entry skid buffer, so that
+   ``desc_in_ready`` comes from a register, and hashes ``qp`` to a slice as
+   the interface document describes in section New-packet descriptor. QP
+   0x0005, for example, goes to slice 0 (01 xor 01).
+2. The spine puts the descriptor on a 41-bit bus shared by the four slices,
+   with a valid for the owner, as long as it holds one of that slice's four
+   descriptor credits.
+3. The slice queues the descriptor, checks that its window has room, gives it
+   the next slice PSN and asks the spine for the destination's row of 16
+   path-quality scores. At the same time it reads its own 16 outstanding
+   counts for that destination.
+4. The spine's arbiter grants the request, reads the row from its SRAM or its
+   score cache and broadcasts it on a 128-bit response bus.
+5. The slice adds each score to its count, takes the least sum, raises that
+   path's count, writes the PSN's entry and sends a transmit descriptor back
+   to the spine.
+6. The spine merges the four transmit streams round-robin onto ``tx_out``.
+
+Feedback arrives from the receive pipeline on the south side. The spine
+passes any RTT and ECN sample to the path-table update and steers the message
+by its ``slice`` field (a sample-only message reaches no slice). In the slice
+an ACK or a SACK block sets bits of the SACK window. Each newly acknowledged
+PSN goes to the retire engine, which reads the PSN's entry and lowers its
+path's count, and the window base moves up to the first hole. A NACK, or the
+timeout scan, queues the PSN for replay. The replay engine reads the entry,
+asks for the destination's scores, selects a new path with the old one
+masked, moves the count from the old path to the new one, rewrites the entry
+and sends a replay descriptor.
+
+Each slice starts at most one transmit operation (new packet, replay or
+failed report) in any four consecutive cycles, and replays go first. This is
+a rate limit and not a fixed slot, so a lone descriptor never waits for its
+phase.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - macros
+   * - top (spine)
+     - ``kindia_rtx``
+     - 1
+     - 13,000 of its own
+     - 2 x fakeram_256x128
+   * - partition (slice)
+     - ``rtx_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 25,000 each
+     - 8 x fakeram_256x64, 1 x fakeram7_64x28
+
+That is 113,000 cells and 38 macros in all. The parameter ``WINDOW`` sets the
+number of outstanding packets per slice. It is 1,024 as planned and may be
+set from 512 to 2,048 once trial synthesis has counted the cells. It sets the
+width of the SACK window and the replay-pending vector and the number of PSN
+banks (``WINDOW/256``). The four count macros do not depend on it, so a slice
+has ``WINDOW/256 + 5`` macros. Throughput does not depend on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - notes
+   * - ``core_clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - everything except the ring
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - ring nodes, asynchronous to ``core_clk``
+
+In mode ``func`` both ``scan_en`` and ``scan_mode`` are 0. In mode ``shift``
+both are 1 and every clock runs at 100 MHz. Clock uncertainty is 40 ps for
+setup and 8 ps for hold in both modes. Setup is signed off at SS (0.63 V,
+100 C) and hold at SS and FF, with 5% OCV on cells and wires and 10% on the
+SRAM macros, whose views are typical only.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low at the pins.
+Each level synchronizes each reset with two flops on the ungated clock of its
+domain and uses the result as a synchronous reset, because no ASAP7 scan flop
+has an asynchronous reset. In ``scan_mode`` the synchronizer is bypassed and
+the pin drives the reset directly. The synchronized reset is a term of every
+clock gate's enable, root and fine, so that the logic always gets clock edges
+while it is in reset, even when it was idle or came up from a random state.
+
+Core reset alone
+   Every queue, pipeline, window, pending bit, count, score and counter of the
+   core logic is cleared. The ring registers keep their values and the ring
+   keeps passing frames. After the reset ends, the count table (in each slice)
+   and the path-quality table (in the spine) are walked to zero, 256 rows with
+   both banks in parallel. The core's copy of the configuration returns to
+   its reset value during the reset and is reloaded from the ring node by the
+   next round of the configuration handshake, which runs continuously
+   (section Configuration ring). Only when the walk is done and the
+   configuration has arrived (``cfg_loaded``) does a slice return its credits,
+   and only then do ``desc_in_ready`` and ``fb_in_ready`` rise.
+
+Ring reset alone
+   The ring registers return to their reset values and the ring output sends
+   no frame. The core logic and the traffic carry on. The next handshake round
+   copies the reset values to the core, so traffic goes on under the default
+   configuration. The core also synchronizes ``ring_rst_n`` from the pin and
+   ignores the configuration request while it sees the reset. It sees the pin
+   fall within three core cycles (3.75 ns), while the ring logic cannot change
+   until two ring cycles (20 ns) after it, so a ring reset never tears a word
+   that the core is taking.
+
+Both resets
+   Each domain behaves as above. The core waits for ``cfg_loaded``, which
+   comes after the ring reset has ended and one round has completed.
+
+No port accepts a transfer while the logic behind it is in reset. During a
+core reset and the walk, ``desc_in_ready``, ``fb_in_ready`` and
+``tx_out_valid`` are low, the spine holds no descriptor or feedback credits,
+and a slice sends no path-table request. During a ring reset the node sends
+no frame and ignores ring input. The spine and a slice synchronize the same
+``core_rst_n`` pin separately, so their resets may end one cycle apart. This
+does no harm, because a slice returns its first credit only after its
+256-cycle walk, long after the spine has left reset.
+
+The minimum lengths count everything that must be cleared while the pin is
+low. The table walks do not add to them, because they run after the reset
+ends with the ports not ready.
+
+.. list-table:: Core reset, minimum length
+   :header-rows: 1
+
+   * - step
+     - time
+   * - synchronizer sees the pin (two flops and the sampling edge)
+     - 3 core cycles, 3.75 ns
+   * - root enable flop samples the reset
+     - 1 core cycle, 1.25 ns
+   * - the gate passes the next edge, which clears the core
+     - 1 core cycle, 1.25 ns
+   * - a status handshake open when the reset began finishes on the ring
+       side (full request and acknowledge round trip)
+     - about 6 ring cycles, 60 ns
+   * - the core sees the acknowledge fall (synchronizer)
+     - 3 core cycles, 3.75 ns
+   * - total
+     - about 70 ns
+   * - specified minimum
+     - **100 ns (80 core cycles)**, with both clocks running
+
+The handshake term sets the length. The core-side status holding register
+is not reset, so a word that the ring is taking never changes under it, and a
+core reset longer than the ring's whole round trip means that the core
+cannot load a new word while the ring still acts on the old request. The
+extra 30 ns are three ring cycles of margin.
+
+.. list-table:: Ring reset, minimum length
+   :header-rows: 1
+
+   * - step
+     - time
+   * - synchronizer sees the pin (two flops and the sampling edge)
+     - 3 ring cycles, 30 ns
+   * - one synchronous reset edge clears the ring registers
+     - 1 ring cycle, 10 ns
+   * - specified minimum
+     - **40 ns (4 ring cycles)**, with both clocks running
+
+The ring node has no root gate. Any fine gate in it carries the reset in its
+enable like every other one.
+
+After a core reset the block is ready within 600 core cycles, as the
+interface document states in section Resets. The path to ready is about 3
+cycles for the synchronizer, 256 for the walk, 4 for the slice to return its
+credits one per cycle and 2 to cross to the spine, about 265 cycles. The
+configuration arrives within about one handshake round (under 100 ns,
+80 cycles), inside the walk. After a ring reset the ring takes frames again
+4 ring cycles after the pin rises.
+
+Clock gating
+------------
+
+Each level has a root clock gate near its clock root, an ICG behind the
+``rtx_clock_gate`` wrapper. In a slice the gate (``u_root_gate``) stops the
+whole core when the slice is idle. Beside it sits an enable flop on the
+ungated clock. At each ungated edge the flop samples the OR of the core
+reset, the raw valids at the slice pins (``desc_valid``, ``fb_valid``,
+``pq_rsp_valid``, ``tx_credit``), the ring node's wake, the core's busy
+signal and the clock-gate override, and the gate passes the following edge
+only if it was set. Busy covers every queue, pipeline valid, open request,
+table walk, output pulse and a window that is not empty.
+
+What must see a transfer into an idle slice runs on the ungated clock. These
+are the valid and credit pin registers, the reset and ring synchronizers and
+the enable flop. The data pin registers load only with their incoming valid,
+so synthesis puts them behind fine gates of their own. Because the enable
+flop takes the raw pin valid, the first gated edge after the pin register
+has captured a transfer always reaches the core. The latency budget allows
+two cycles for waking.
+
+The spine's root gate works the same way. Its enable takes the core reset,
+the valids at the top's input ports, the slices' request and transmit
+valids, its own busy terms, the ring wake and the override. The skid buffers
+and the spine ends of the slice streams, which load straight from a port,
+run on the ungated clock.
+
+Yosys ``clockgate`` adds fine gates to every group of at least eight
+registers that share an enable. Each of them replaces the register's hold
+path by a gated clock. A register with a reset value therefore needs the
+reset in its enable, which the RTL writes as ``valid | rst`` and the like.
+The SE pin of every ICG, root and fine, is driven from ``scan_en``. The flow
+finds the gates by a cell query after ``clockgate``, because Yosys ties SE to
+0 and a chain would otherwise stop at the first closed gate.
+
+The enable of a root gate is timed against the early clock at the gate. The
+enable flop is placed beside the gate on the same ungated branch, so both see
+nearly the same clock arrival and the path keeps almost a whole cycle.
+
+The clock-gate override (bit 1 of ``control`` in every node) forces the root
+gates open and no others. Opening a root gate only adds edges at which no
+register changes, which the logic behind it tolerates by design. A fine gate
+is different. Yosys removes the hold multiplexer when it makes the gate, so
+a forced-open fine gate loads its register's D input on every edge. An idle
+descriptor queue entry would then take whatever is on the bus. A hold
+multiplexer in the RTL does not help, because synthesis folds it back into
+the enable.
+
+Slice units
+-----------
+
+Intake
+~~~~~~
+
+The intake holds four descriptors, one per credit. An operation starts when
+the rate limit allows one and a transmit credit is free. A waiting replay
+goes first, and a new descriptor starts only while ``next - base`` is below
+``WINDOW``. The descriptor then gets the 16-bit slice PSN ``next``, and
+``psn mod WINDOW`` indexes every table. A descriptor waits, and holds its
+credit, while the window is full.
+
+Path selection
+~~~~~~~~~~~~~~
+
+Selection forms 16 nine-bit sums of score and count and takes the least,
+the lowest path on a tie. A path whose count is 255 is masked, so counts
+never wrap (16 x 255 is more than any window). A replay also masks the path
+it last used. The counts must be the newest row, that is the SRAM data merged
+with every earlier operation still in the count pipeline, and operations
+finish selection in the order in which they started. Without this, two
+packets of one queue pair to one destination could read the same stale row,
+both take path 0 at a count of 254, and wrap it.
+
+PSN tracking table
+~~~~~~~~~~~~~~~~~~
+
+The table holds one 64-bit entry for each PSN in the window, in
+``WINDOW/256`` banks of fakeram_256x64 (four at 1,024). The bank is the low
+PSN bits and the row the rest of ``psn mod WINDOW``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:48
+     - queue pair
+     - from the descriptor
+   * - 47:39
+     - destination
+     - from the descriptor
+   * - 38:23
+     - buffer handle
+     - from the descriptor
+   * - 22:19
+     - path
+     - path of the copy sent last
+   * - 18:7
+     - send time
+     - in units of 64 cycles, of the copy sent last
+   * - 6:4
+     - retry count
+     - replays sent so far
+   * - 3:0
+     - flags
+     - slice bookkeeping
+
+Send, replay, retirement and the timeout scan share the banks. An entry is
+reused once the base has passed its PSN, so nothing may read an entry for a
+PSN that has left the window, and nothing may read a new PSN's row before its
+first write (section Timeout scan).
+
+Outstanding count table
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table holds 512 destinations by 16 counts of 8 bits in four
+fakeram_256x64, organized as two banks (bank ``dest[0]``, row ``dest[8:1]``).
+Each bank is two macros side by side, paths 0 to 7 and 8 to 15, always
+accessed together as one 128-bit row. Each bank is an in-order
+read-modify-write pipeline whose write applies a signed delta to each of the
+16 lanes. A send is +1 on its path. A replay is -1 on the old path and +1 on
+the new one, both in the same row because the destination does not change.
+The write always starts from the newest value of its row, which is the SRAM
+data merged with every write still in flight, so two operations on one row in
+consecutive cycles both count.
+
+Retirements gather their -1s in one pending-delta register per bank. The
+register holds the deltas of one row. It is folded into the next write to
+that row, and written on its own (a read and a write) in a free cycle of the
+bank or when a retirement for another row needs it. Under a hot destination
+a packet then costs two accesses of its bank, its send's read and write, and
+a SACK burst for that destination adds none.
+
+SACK window and retirement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SACK window is a ``WINDOW``-bit flop bitmap of acknowledged PSNs from
+the base to ``next``. Queue pairs and destinations share one slice PSN space,
+so no feedback is cumulative. An ACK sets the one PSN it names. A 64-bit SACK
+block may start at any PSN, so it touches two 64-bit words of the bitmap and
+sets only the bits that are set in it and lie in the window. Feedback for a
+PSN outside the window is dropped and counted once per message (``stale``).
+
+Newly set bits go to the retire queue. The retire engine reads each PSN's
+entry and sends a -1 for its path to the count table. The base moves to the
+first clear bit, one PSN per cycle, but never past a PSN whose retirement or
+replay is still in flight, because the entry is reused once the base passes
+it.
+
+Replay-pending vector and compare table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second ``WINDOW``-bit flop vector beside the bitmap marks PSNs with a
+replay pending. A NACK or a timeout push sets the bit and is dropped, and
+counted in ``nack_dropped``, if the bit is already set. The replay's entry
+write, or its drop, clears the bit. One PSN is therefore never replayed twice
+at once, which would decrement its old path twice and add to two new ones.
+
+A small compare table holds the PSNs between a replay's entry read and its
+entry write, one for each replay in that stretch (at most two at the
+one-in-four rate). A retirement of such a PSN waits for the write, so that it
+decrements the new path and not the old one a second time.
+
+Timeout scan
+~~~~~~~~~~~~
+
+The scan walks the outstanding PSNs in the PSN banks' free cycles, skipping
+those that are acknowledged or have a replay pending. It reads each entry and
+queues a replay when ``(now - send time) mod 4096`` is at least ``timeout``,
+counting it in ``timeouts``. It runs only while the scan enable is set and
+``timeout`` is not zero, and it pauses while the replay queue is full.
+
+The scan visits only PSNs from the base up to the written pointer. The
+pointer is the PSN after the newest one whose first entry write has finished,
+and it moves in order because sends finish their first write in order. A PSN
+is assigned at intake but its entry needs the chosen path, so the write
+comes about eight cycles later, or more under contention. Take PSN 1024,
+assigned at cycle 0 to row 0 of bank 0, which still holds the entry of PSN 0,
+retired long ago. Without the pointer the scan could read row 0 at cycle 1,
+find PSN 0's old send time and queue a replay. That replay would send PSN
+1024 with PSN 0's queue pair and handle, decrement PSN 0's destination count
+a second time (from 0 to 255, which masks the path) and overwrite PSN 1024's
+correct entry. With the pointer, PSN 1024 is not visited until its entry
+holds it.
+
+A PSN is visited at least once every ``WINDOW`` x 4 cycles when the scan gets
+one read in four cycles (section Memories and their traffic), which gives the
+4,096-cycle lateness that the interface document allows at 1,024.
+
+Replay queue and engine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The replay queue is a 64 x 28 FIFO in fakeram7_64x28, fed by NACKs and by the
+timeout scan. Each entry holds the PSN and a retry count. A NACK's entry
+carries the ``retry`` field that the NACK returns, which is the retry count of
+the copy that was lost, and a timeout's entry carries the retry count that
+the scan read from the PSN's entry. A push into an empty queue can be popped
+in the next cycle. A full queue withholds feedback credits, so
+``fb_in_ready`` can fall, and pauses the scan. Nothing is dropped.
+
+The replay engine pops an entry and reads the PSN's entry. It drops the
+replay, and clears the pending bit, when the PSN was acknowledged after it
+was queued, when it lies behind the base, or when the queued retry count
+differs from the entry's. That last check makes a NACK act only on the copy it
+reports. Take PSN 100, sent on path 3 with retry 0, timed out and replayed on
+path 5 with retry 1. The NACK for the first copy now arrives with retry 0. The
+entry holds retry 1, so the NACK is dropped and counted. Without the check
+the engine would mask path 5 and could choose path 3, the path that failed,
+and a few repeated NACKs would use up the three-bit retry count of a packet
+that is being delivered.
+
+A replay whose retry count already equals the retry limit is reported once as
+failed (kind 2, with its last path and retry count) and retired as if
+acknowledged. Any other replay goes through selection with its old path
+masked, and its entry is rewritten with the new path, the send time and the
+retry count plus one.
+
+Transmit output
+~~~~~~~~~~~~~~~
+
+The transmit register sends one descriptor of 66 bits to the spine, once for
+each operation, while the slice holds a transmit credit. The slice starts
+with four, the depth of its merge queue in the spine.
+
+Slice ring node
+~~~~~~~~~~~~~~~
+
+The node holds the slice's configuration (scan enable, override, timeout and
+retry limit) in the ring domain and copies it to the core continuously. The
+status counters, base and next are copied back the same way (section
+Configuration ring). The registers are listed in the interface document,
+section Configuration ring.
+
+Spine
+-----
+
+Steering
+~~~~~~~~
+
+Descriptors and feedback each enter through a two-entry skid buffer. The
+steering register drives one shared bus per stream (41 bits of descriptor,
+85 bits of feedback) to all four slices with a valid for each, and keeps a
+credit count per slice for each stream. The counts reset to 0 and rise as the
+slice returns credits. A message for a slice without credit waits in the
+skid buffer, and ``desc_in_ready`` or ``fb_in_ready`` falls when the buffer is
+full. A feedback message that carries a sample also goes to the path-table
+update, and a sample-only message (type 3) goes nowhere else.
+
+Path-quality table and arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table holds 512 destinations by 16 scores of 8 bits in two
+fakeram_256x128 (bank ``dest[0]``, row ``dest[8:1]``), one row per
+destination. Each slice has a four-entry request queue in the spine. A
+round-robin arbiter grants one row per cycle. The grant also answers every
+other slice whose oldest request is the same row, and the answer goes out on
+one 128-bit response bus to all four slices with a mask of the slices it
+answers. Each slice's requests are answered in order and, without contention,
+at a fixed latency. A request registered by the slice at edge r is in the
+spine's end register at r+1, takes the SRAM at r+2, loads the response
+register at r+3 and the slice's pin register at r+4.
+
+Score cache
+~~~~~~~~~~~
+
+A four-row write-back cache in flops sits beside the banks. A read that hits
+it is answered from the cache with the same latency and leaves the bank free.
+Under incast, when every slice sends to one destination, the hot row lives in
+the cache. The bank is then free for updates and write-backs, and the scores
+of that row keep changing while selection reads them at full rate. A dirty
+row is written back in a free cycle of its bank before its place is reused.
+
+Updates
+~~~~~~~
+
+A sample becomes a quality ``q = min(255, rtt >> rtt_shift)``, plus
+``ecn_penalty`` if marked, and moves its score by an EWMA with gain
+``2^-gain`` (interface document, section Path-quality table). The macros have
+no write mask, so an update never writes a bank directly. It changes the row
+in the cache, first filling a clean way from the bank when the row is not
+cached, and leaves it dirty. The table accepts at most one sample in four
+cycles. Samples that come sooner are dropped and counted, and so are samples
+that arrive while the two-entry update buffer is full. The fill read of an
+update takes its bank ahead of slice reads, so that every accepted sample is
+in the cache within the 16 cycles that the interface document allows a read
+to miss it.
+
+Score aging
+~~~~~~~~~~~
+
+Scores change only through samples, and an unused path produces none. A
+path whose score rose during congestion could therefore stay out of use for
+good. For example, a score of 200 on path 3 against 20 on the others loses
+even when all 1,024 packets of a slice go to that destination, because the
+other 15 paths then hold about 69 each (a sum of 89). On every
+``age_period``-th accepted sample, counted over the whole block, the update
+also lowers every other score of its row by one where it is above 0. With
+samples for one destination every four cycles and the default period of 16,
+path 3 loses one step every 64 cycles and is back near 20 after about
+11,500 cycles (14 us). It then carries traffic again and is sampled.
+``age_period`` of 0 turns aging off.
+
+Transmit merge
+~~~~~~~~~~~~~~
+
+Each slice has a four-entry merge queue in the spine, filled from its
+transmit register and returning a credit per entry freed. A round-robin
+arbiter takes one descriptor per cycle from the queues into a skid buffer
+that drives ``tx_out_valid`` and ``tx_out_data`` from registers and takes
+``tx_out_ready`` straight into a register.
+
+Top ring node
+~~~~~~~~~~~~~
+
+The top node (hop 0) holds the gain, ECN penalty, RTT shift, aging period
+and the top's override, and its status counters count samples and sent
+descriptors. It copies them across in the same way as a slice node.
+
+Configuration ring
+------------------
+
+The ring passes bytes on ``ring_clk`` from ``ring_in`` through the top node
+and slices 0 to 3 to ``ring_out``, one ring cycle per node. Frames and
+registers are defined in the interface document, section Configuration ring.
+
+Each node moves its whole configuration word to the core by a four-phase
+request and acknowledge handshake, and the core's status word to the ring the
+same way. In each direction the sender loads a holding register and raises
+its request. The receiver synchronizes the request with two flops, takes the
+whole word and raises its acknowledge, which the sender synchronizes in turn
+before dropping the request. A round takes about six cycles of each clock
+(about 68 ns). Both directions run continuously, a new round starting as soon
+as the last one ends.
+
+Configuration
+   Because every round copies the whole configuration, the core gets the
+   ring's values again after a core reset alone. ``cfg_loaded`` rises with
+   the first word taken after the core reset, and the traffic ports stay not
+   ready until it has. A ring write reaches the core within two rounds (about
+   140 ns), inside the 300 ns that the interface document gives. A round that
+   changes the word wakes the core for one cycle, and rounds that repeat it
+   leave an idle slice's root gate closed.
+
+Status
+   The core-side status holding register has no reset, and a core reset
+   does not load it. A word that the ring is taking therefore stays put
+   through a core reset, and the minimum core reset (section Resets) is
+   longer than the ring's whole round, so the core cannot load a new word
+   while the ring still acts on the old request. The ring cannot see a core
+   reset in time to protect itself, since it needs two ring cycles to
+   synchronize it.
+
+Every path between the clocks ends in a two-flop synchronizer or in a word
+held stable by the handshake. These paths are bounded to one core period
+(1.25 ns) with ``set_max_delay -ignore_clock_latency``, which is shorter than
+the synchronizer's delay on the request, and hold is not checked on them.
+
+Memories and their traffic at peak load
+---------------------------------------
+
+Peak load is full-rate transmit with half of it NACK replays, full-rate
+feedback and the timeout scan running. Per slice and per four cycles that is
+one transmit operation (on average half a new packet and half a replay) and
+one feedback message. In steady state one PSN retires for each new packet.
+Every macro is single-port, so a bank offers four accesses in four cycles.
+
+.. list-table:: Accesses per four cycles at peak load
+   :header-rows: 1
+
+   * - table
+     - slots
+     - new packet
+     - replay
+     - retirement
+     - other
+     - peak total
+   * - PSN table, 4 banks (per slice)
+     - 16
+     - 1 write
+     - 1 read, 1 write
+     - 1 read
+     - scan reads in free slots
+     - 2 of 16, and at least 1 scan read
+   * - count table, 2 banks (per slice)
+     - 8
+     - 1 read, 1 write
+     - 1 read, 1 write
+     - folded, or 1 read and 1 write
+     - walk after reset
+     - 2 to 3 of 8
+   * - replay queue (per slice)
+     - 4
+     -
+     - 1 push, 1 pop
+     -
+     -
+     - 1 of 4
+   * - path-quality table, 2 banks (spine)
+     - 8
+     - 1 read
+     - 1 read
+     -
+     - update: 0 or 1 read, 1 write-back
+     - 4 reads and up to 2 for the update, 6 of 8
+
+The peak totals take half an operation of each kind. The PSN table's
+retirement read counts half a retirement per four cycles, one per new packet.
+The count table needs two accesses per operation and two more when a
+retirement flushes the pending delta to another row. A hot destination puts
+everything on one count bank, where the folded retirements keep it at two
+accesses of four. In the spine the four slices together make four reads in
+four cycles, and the response bus carries one answer per cycle, so it is
+fully used at peak. Incast puts all reads on one row, which the cache answers
+without the bank.
+
+Throughput
+----------
+
+Each slice starts one transmit operation in four cycles, so four slices give
+one per cycle, or 800 Mpps at 800 MHz. The block reaches it when the offered
+load keeps every slice busy, which means that at every start each slice has
+a descriptor in its intake or a replay queued, a free transmit credit and
+room in its window, and ``tx_out_ready`` is high. Queue pairs that rotate over
+the four slices do this. The credit loops do not limit the rate, because a
+descriptor or transmit credit returns in about five cycles and four credits
+last sixteen cycles at one operation in four. Random QP hashes leave a slice
+idle now and then, and a lost start is not made up, so such a load gives
+less than 800 Mpps. The specification's figure is the workload run's.
+
+Latency
+-------
+
+Latency without contention is counted as the interface document defines it
+in section Latency. Each row below is a register stage of one core cycle.
+The first register loads at the edge of the input transfer, so with 15
+stages the ``tx_out`` register drives ``tx_out_valid`` high for the edge 15
+cycles after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - descriptor to transmit
+     - NACK to replay
+   * - spine input
+     - skid buffer, steering register
+     - 2
+     - 2
+   * - slice input
+     - pin register, wake from idle (allowance)
+     - 1 + 2
+     - 1 + 2
+   * - replay start
+     - NACK decode, replay-queue bypass, PSN entry read
+     -
+     - 3
+   * - path-quality read
+     - request register, spine end register and grant, SRAM, response
+       register, slice pin register
+     - 5
+     - 5
+   * - selection
+     - sums, least sum (count row read in parallel)
+     - 2
+     - 2
+   * - transmit
+     - slice transmit register, merge register, ``tx_out`` register
+     - 3
+     - 3
+   * - total
+     -
+     - **15** (limit 16)
+     - **18** (limit 22)
+
+A NACK starts at the PSN's entry, because its destination is there, so the
+path-quality request comes after the entry read. Within the total, a slice
+must load its transmit register at most 10 edges after its pin register
+takes a descriptor, and 13 after it takes a NACK. The spine's share is two
+stages in, the four edges of a path-quality answer and two stages out.
+
+Floorplan
+---------
+
+The die is a rectangle with a vertical spine in the middle and two slices on
+each side. ``u_slice0`` is north-west, ``u_slice1`` north-east, ``u_slice2``
+south-west and ``u_slice3`` south-east. The west copies are mirrored (MY), so
+every slice has its pins on the edge that faces the spine.
+
+The first outline comes from the cell estimate and the macro areas. The
+average cell area assumes about 4,000 scan flops per slice (SDFHx1,
+0.36 um²), over half of them the SACK window and the replay-pending vector,
+and about 21,000 gates averaging 0.10 um².
+
+.. list-table:: Slice area
+   :header-rows: 1
+
+   * - item
+     - count
+     - um² each
+     - um²
+   * - standard cells (estimate)
+     - 25,000
+     - 0.141
+     - 3,530
+   * - fakeram_256x64 (16.72 x 42.0 um)
+     - 8
+     - 702.2
+     - 5,618
+   * - fakeram7_64x28 (14.63 x 6.0 um)
+     - 1
+     - 87.8
+     - 88
+   * - total
+     -
+     -
+     - 9,236
+   * - core at 53% utilization
+     -
+     -
+     - 17,430, about 132 x 132 um
+
+The spine holds 13,000 cells (1,830 um²) and two fakeram_256x128 (16.72 x
+84.0 um, 2,809 um² together). It is about 50 um wide, which puts its
+utilization near 34%. The width is set by the buses rather than the cells.
+About 420 signals cross the die's horizontal centre line inside the spine
+(feedback going north, descriptors going south, the south slices' transmit
+streams and the path-quality response), against about 1,800 vertical tracks
+on M5 and M7 in 50 um before straps. With a 12 um channel between the north
+and south slices, the die is about 132 + 50 + 132 = 314 um wide and
+132 + 12 + 132 = 276 um tall (0.087 mm²). Trial synthesis sets the real
+figures, and the outline is redrawn from its cell count.
+
+Inside a slice (drawn as the east copy) the four count macros stand in a row
+along the north edge and the four PSN macros along the south edge, with the
+logic band between them, widest next to the spine. The replay queue macro
+sits in the logic band. Macros are R0 or MY only, in facing pairs, so that
+every macro's pin edge (M4, on its left side in R0) opens onto a channel of
+about 12 um that leads into the logic band. A count bank is one facing pair.
+A row is then 4 x 16.72 + 2 x 12 um, about 91 um of the 132 um edge, which
+leaves about 40 um beside the spine for logic.
+
+The spine stacks its two path-table macros at its centre (168 um of the
+276 um height), with the arbiter, cache and response registers beside their
+pins. Descriptor, transmit and ring logic is north of them and feedback logic
+south, each under its own pins.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - level
+     - edge
+     - groups (pins)
+     - layers
+   * - top
+     - north, centred on the spine
+     - ``desc_in`` (130), ``tx_out`` (130), ring (18), clocks and resets (4),
+       scan (22)
+     - M5, M7
+   * - top
+     - south, centred on the spine
+     - ``fb_in`` (130)
+     - M5, M7
+   * - slice
+     - spine-facing edge
+     - north end ``desc``, ``tx``, ring with its clock and reset (131),
+       middle path table, core clock and reset, scan (147), south end ``fb``
+       (87)
+     - M4, M6
+
+The 304 north pins fit the spine's 50 um at one pin in every four tracks of
+M5 and M7. A slice's pins are 0.192 um apart, alternately on M4 and M6, so
+its 365 pins take about 70 um of its 132 um edge.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power.
+
+Power grid and IR drop
+----------------------
+
+The partition grid has M1 and M2 rails, M5 straps over the macro rows, which
+also pick up the macros' M4 supply stripes, and M6 straps that are the
+partition's supply pins. No M5 strap runs in a macro channel, and the M6
+pitch is chosen in the grid script to leave the channel buses their tracks.
+The top grid has M7 straps that land on the partitions' M6 pins, then M8 and
+M9 fed from the bump array.
+
+The bumps form a VDD and VSS checkerboard at 50 um pitch over the whole die,
+about six by six sites. Same-rail bumps are then 71 um apart on the
+diagonal, and no point is more than 50 um from a bump of each rail. The M8
+and M9 straps are sized for that spacing. The IR runs take the M9 straps
+under each bump pad as the source points. The kit has no bump view, so the
+16 um pad is an estimate.
+
+.. list-table:: IR budget per rail
+   :header-rows: 1
+
+   * - share
+     - at 1.25 x peak
+     - at peak
+   * - whole block (the specification's limit)
+     - 3.0%
+     - 2.4%
+   * - top, bumps to partition pins
+     -
+     - 1.9%
+   * - partition, pins to cells
+     -
+     - 0.5%
+
+Static drop is linear in current, so 3% at 1.25 times peak is 2.4% at peak.
+The drops of the two levels add, so they share that figure. The top gets
+most of it because its current comes in through bumps 71 um apart, and at
+the planning density of about 1.2 W/mm² its drop is near 1.9%. Each level's
+``signoff`` ir check holds its share.
+
+Timing budgets
+--------------
+
+A register-to-register path has 1.25 ns less 40 ps of uncertainty, from
+which the 5% OCV derate is taken, about 1.15 ns of nominal delay. Placed
+slack at SS with scan flops, clock gates, OCV and uncertainty must be within
+5% of the period (-62 ps) by the end of the trial netlist, and at or above
+zero at sign-off.
+
+.. list-table:: Top port budgets (``func``)
+   :header-rows: 1
+
+   * - interface
+     - outside the block
+     - inside
+   * - ``desc_in_*``
+     - 560 ps
+     - 690 ps
+   * - ``fb_in_*``
+     - 625 ps
+     - 625 ps
+   * - ``tx_out_*``
+     - 500 ps
+     - 750 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 5 ns
+     - 5 ns
+   * - ``scan_*`` (``shift``)
+     - 5 ns
+     - 5 ns
+
+Each budget applies to the interface's signals in both directions, and port
+budgets are set from the mean clock arrival. Every input goes straight into
+a register and every output comes from one.
+
+A partition keeps at most 35% of the period on its port paths. Its port
+budgets are therefore 0.65 x 1.25 ns, 812 ps outside the slice, which leaves
+438 ps inside (uncertainty and OCV included) for a buffer and the pin
+register. Every slice port has its register beside its pin and the spine has
+one at its end, so each crossing is one flop-to-flop cycle.
+
+.. list-table:: Slice port budgets (``func``)
+   :header-rows: 1
+
+   * - ports
+     - outside the slice
+     - inside
+   * - ``desc_valid``, ``desc_data``, ``fb_valid``, ``fb_data``,
+       ``pq_rsp_valid``, ``pq_rsp_data``, ``tx_credit`` (in)
+     - 812 ps
+     - 438 ps
+   * - ``desc_credit``, ``fb_credit``, ``pq_req_valid``, ``pq_req_dest``,
+       ``tx_valid``, ``tx_data`` (out)
+     - 812 ps
+     - 438 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 5 ns
+     - 5 ns
+   * - ``scan_*`` (``shift``)
+     - 5 ns
+     - 5 ns
+
+The response bus is the hardest crossing, because it fans 128 bits out from
+the response register at the spine's centre to the middle of each slice's
+edge, about 70 um north and south. Hold at a slice's port registers keeps
+6 ps of margin above the 8 ps uncertainty in the slice's own run, because
+flat timing with the top's clock tree can take that much away. SLVT cells
+are used only where timing needs them, at most 28% of all cells.
+
+Power budget
+------------
+
+Peak load is full-rate transmit with half of it NACK replays, full-rate
+feedback, the timeout scan running and every root clock gate forced open by
+the override (the workload run sets it in every node). Fine gates follow
+their enables, for the reason given in section Clock gating. Idle is no
+traffic with hosts up and the ring quiet, and idle standard-cell power must
+be at most 15% of the peak figure. Both figures come from the testbench's
+activity on the final netlist, peak from ``test=workload`` and idle from
+``test=idle``, through the ``signoff`` power check. Neither run has been
+made on a netlist yet.
+
+.. list-table:: Macro power (estimates)
+   :header-rows: 1
+
+   * - macro
+     - estimate each
+     - count
+     - mW
+   * - fakeram_256x64
+     - 1.5 mW
+     - 32
+     - 48.0
+   * - fakeram_256x128
+     - 2.5 mW
+     - 2
+     - 5.0
+   * - fakeram7_64x28
+     - 0.5 mW
+     - 4
+     - 2.0
+   * - total
+     -
+     -
+     - 55.0
+
+These are the specification's per-macro estimates, used for IR analysis
+because the SRAM views are abstract and typical only. A slice carries
+12.5 mW of them and the spine 5 mW. Standard-cell power is set by the
+workload run.
+
+At idle the root gates are closed. What still toggles is the clock tree up
+to the root gates, the ungated pin registers, synchronizers and enable flops,
+and the ring nodes at 100 MHz, whose configuration rounds keep running but
+wake the core only when the word changes. The idle limit depends on the root
+gates sitting near each partition's clock root.
+
+Verification plan
+-----------------
+
+Reference model
+   A transaction-level Python model of the block implements this
+   specification and the interface document: hashing, selection with its
+   masks and ties, the window, retirement, replay with the retry check, the
+   written pointer, the path-quality update with the rate rule and aging, the
+   ring registers and the resets. It gives the expected transmit descriptors,
+   counts and register values that the testbench checks.
+
+Message model
+   A small Murphi model of one slice's protocol, with new packets, a network
+   that loses, reorders and repeats messages, ACK, SACK, NACK, timeout,
+   replay and window reuse. A message that a state does not expect is an
+   error. Table operations are atomic here.
+
+Pipeline model
+   A small Murphi model of the slice pipeline, cycle by cycle, with all its
+   tables and only the stalls and bypasses that this specification states:
+   the count-table read-modify-write with its forwarding and pending delta,
+   and the PSN table shared by send, retirement, scan and replay, with the
+   window advance.
+
+Both models run under ``make model``, outside CI, at the smallest size at
+which requests collide (for the message model, a window of two PSNs with PSN
+numbers reused, two queue pairs, two paths and a short retry limit). A model
+that runs past five minutes is cut down, and its entry under Model-checking
+results says what it leaves out. The models check ownership (an entry
+belongs to one live packet, at most one replay of a PSN is queued), data
+(counts equal the unretired packets on each path, a transmitted descriptor
+carries its own packet's fields), order (feedback is handled in arrival
+order, count updates apply once and in order) and deadlock. Each
+counterexample becomes a directed test in the run that covers its unit.
+
+The self-checking top-level testbench is written from this specification and
+the interface document by an author other than the RTL's, checks every
+transmit descriptor and ring read against the reference model, and has a
+watchdog in every run.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``test=workload``
+     - peak load with the override set in every node, queue pairs rotating
+       over the slices and destinations over both path-table banks. Prints
+       ``FIGURE tx_mpps`` from the steady state (at least 800) and gives the
+       peak activity
+   * - ``test=latency``
+     - descriptor-to-transmit at most 16 cycles and NACK-to-replay at most 22,
+       asserted from idle and warm
+   * - ``test=resets``
+     - each reset alone in mid-traffic and both together, at the minimum
+       lengths, from a random start, an access in the first cycle after each
+       reset ends, the ring reset in each cycle of a ring-to-core transfer,
+       the core reset in each cycle of a core-to-ring transfer, and the
+       configuration after a core reset alone
+   * - ``test=window``
+     - window full, SACK blocks at every alignment, interleaved queue pairs
+       with one lost packet, stale feedback
+   * - ``test=replay``
+     - repeated NACKs, a NACK racing a timeout, a SACK in each cycle of a
+       replay of one PSN, a late NACK for an older copy, the retry limit and
+       the failed report, a full replay queue
+   * - ``test=incast``
+     - every slice to one destination with SACK bursts and samples: rate,
+       window progress, and accepted samples changing later selections
+   * - ``test=hotrow``
+     - one queue pair to one destination at full rate, with paths and counts
+       checked against the reference model
+   * - ``test=ring``
+     - every register of every node, a ring write to an idle slice, the
+       effect of each setting, score aging
+   * - ``test=random``
+     - random QP hashes, printing ``FIGURE random_mpps``
+   * - ``test=idle``
+     - no traffic with hosts up (the idle power window), then a transfer from
+       idle
+   * - ``test=model``
+     - directed vectors from the reference model
+   * - ``test=timeout``
+     - timeout replays, and a new PSN never replayed from the previous
+       packet's entry
+
+``signoff`` is the sign-off tool. It runs these on the RTL and on the
+netlists, with coverage and mutants, and makes the equivalence, crossing,
+timing, layout, power, IR, DRC and LVS checks. The project's own scripts add
+a scan shift simulation through every chain, a short four-state simulation
+in which no control output is unknown after reset, flat timing across the
+hierarchy, and the targets that ``signoff`` does not measure.
+
+Model-checking results
+----------------------
+
+The results of the message and pipeline models, with their sizes, run times,
+what each left out and every counterexample found, are recorded here after
+the models have run under ``make model``.
