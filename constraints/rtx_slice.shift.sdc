@@ -1,0 +1,97 @@
+# Kindia-RTX slice, scan shift mode (ps, fF)
+
+# core_clk
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+# Hold keeps 6 ps above the block's 8 ps. Flat timing in the top takes that
+# margin away again.
+set_clock_uncertainty -hold 14 [get_clocks core_clk]
+
+# ring_clk
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 40 [get_clocks ring_clk]
+set_clock_uncertainty -hold 14 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Scan on
+# Shift mode: every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# Scan mode: the reset synchronizers are bypassed and the SRAM enables are held off.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# Port budgets
+# The slice keeps 35% of the 10 ns shift period on its side of each port, as
+# in functional mode, and the spine gets the other 65%.
+set budget 6500
+
+# Scan chains
+# Bit 0 is the core_clk chain and bit 1 the ring_clk chain.
+set_input_delay {*}$core -min 0 [get_ports scan_in[0]]
+set_input_delay {*}$core -max $budget [get_ports scan_in[0]]
+set_output_delay {*}$core -min 0 [get_ports scan_out[0]]
+set_output_delay {*}$core -max $budget [get_ports scan_out[0]]
+set_input_delay {*}$ring -min 0 [get_ports scan_in[1]]
+set_input_delay {*}$ring -max $budget [get_ports scan_in[1]]
+set_output_delay {*}$ring -min 0 [get_ports scan_out[1]]
+set_output_delay {*}$ring -max $budget [get_ports scan_out[1]]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -max $budget [get_ports {scan_en scan_mode}]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports {scan_en scan_mode}]
+set_input_delay {*}$ring -max $budget -add_delay [get_ports {scan_en scan_mode}]
+
+# Core ports
+set core_inputs [get_ports {desc_valid desc_data[*] fb_valid fb_data[*] pq_rsp_valid pq_rsp_data[*] tx_credit}]
+set core_outputs [get_ports {desc_credit fb_credit pq_req_valid pq_req_dest[*] tx_valid tx_data[*]}]
+set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$core -max $budget $core_inputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$core -max $budget $core_outputs
+
+# Configuration ring
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay {*}$ring -max $budget [get_ports {ring_in_data[*] ring_in_frame}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
+set_output_delay {*}$ring -max $budget [get_ports {ring_out_data[*] ring_out_frame}]
+
+# Ring to core
+# The clocks stay asynchronous in shift. The functional crossings still end in
+# synchronizers or handshake-held words, bounded as in functional mode.
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Asynchronous crossing, bounded by the maximum delay above.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Core to ring
+# Status words held by the handshake, bounded as in functional mode.
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Asynchronous crossing, bounded by the maximum delay above.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Raw resets
+# The pins are asynchronous. They get an input delay only so that every
+# endpoint has a clock, and the bound below replaces that check.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+set_input_delay {*}$core 0 -add_delay [get_ports ring_rst_n]
+# With scan_mode set the synchronizers are bypassed and each pin reaches every
+# register of its domain. The tester holds it through shift. The top bounds it
+# by half the shift period and the slice keeps 35% of that.
+set_max_delay -ignore_clock_latency 1750 -from [get_ports {core_rst_n ring_rst_n}]
+# Asynchronous inputs, bounded by the maximum delay above.
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
