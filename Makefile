@@ -1,0 +1,129 @@
+# Kindia-RTX implementation flow
+
+NUM_THREADS ?= 4
+SDC_DIR ?= constraints
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+WINDOW ?=
+
+export NUM_THREADS WINDOW
+# ABC hangs in some sessions where TMPDIR is a long path
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+LEVELS := rtx_slice kindia_rtx
+VIEWS := build/rtx_slice/views
+SLICE_VIEWS := $(VIEWS)/rtx_slice.lef $(VIEWS)/rtx_slice_ss.lib $(VIEWS)/rtx_slice_ff.lib
+PLATFORM_FILES := flow/platform.tcl flow/load.tcl
+
+# The top times the slices by their views
+timing_views_kindia_rtx := $(SLICE_VIEWS)
+
+.PHONY: place clean $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place) \
+	rtx_slice-views FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+place: rtx_slice-place kindia_rtx-place
+
+rtx_slice-synth kindia_rtx-synth: %-synth: build/%/synth.v
+rtx_slice-floorplan kindia_rtx-floorplan: %-floorplan: build/%/pdn.odb
+rtx_slice-gpl kindia_rtx-gpl: %-gpl: build/%/gpl.odb
+rtx_slice-place kindia_rtx-place: %-place: build/%/reports/summary.txt
+rtx_slice-views: $(SLICE_VIEWS)
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))
+
+# A stage reruns when the content of its inputs changes: each stamp holds their
+# hashes and the settings that reach the tools, and is rewritten only when that differs.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(3)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(1) level, $(2) stage, $(3) input database or 'netlist', $(4) command
+define run
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	if LEVEL=$(1) BUILD=build/$(1) STAGE_INPUT=$(3) SDC=$(SDC_DIR)/$(1).func.sdc VIEWS=$(VIEWS) \
+	   RTL_FILES="$(RTL_FILES)" $(4) > build/$(1)/logs/$(2).log 2>&1; then \
+	  echo "$(1): $(2) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 25 build/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see build/$(1)/logs/$(2).log"; exit 1; \
+	fi
+endef
+
+OPENROAD := openroad -no_init -exit
+
+# Synthesis
+build/%/synth.stamp: FORCE
+	$(call stamp,$@,flow/synth.tcl flow/scan_flops.v flow/platform.tcl flow/$*/settings.tcl $(RTL_FILES),WINDOW=$(WINDOW))
+
+build/%/synth.v: build/%/synth.stamp
+	$(call run,$*,synth,netlist,yosys -c flow/synth.tcl)
+
+# Floorplan, tap cells, power grid
+build/rtx_slice/floorplan.stamp: build/rtx_slice/synth.v FORCE
+	$(call stamp,$@,$< flow/rtx_slice/floorplan.tcl flow/check_macros.tcl flow/rtx_slice/settings.tcl $(PLATFORM_FILES) $(SDC_DIR)/rtx_slice.func.sdc)
+
+build/kindia_rtx/floorplan.stamp: build/kindia_rtx/synth.v $(SLICE_VIEWS) FORCE
+	$(call stamp,$@,$< $(SLICE_VIEWS) flow/kindia_rtx/floorplan.tcl flow/check_macros.tcl flow/kindia_rtx/settings.tcl $(PLATFORM_FILES) $(SDC_DIR)/kindia_rtx.func.sdc)
+
+build/%/floorplan.odb: build/%/floorplan.stamp
+	$(call run,$*,floorplan,netlist,$(OPENROAD) flow/$*/floorplan.tcl)
+
+build/%/tapcell.stamp: build/%/floorplan.odb FORCE
+	$(call stamp,$@,$< flow/tapcell.tcl flow/$*/settings.tcl $(PLATFORM_FILES))
+
+build/%/tapcell.odb: build/%/tapcell.stamp
+	$(call run,$*,tapcell,build/$*/floorplan.odb,$(OPENROAD) flow/tapcell.tcl)
+
+build/%/pdn.stamp: build/%/tapcell.odb FORCE
+	$(call stamp,$@,$< flow/$*/pdn.tcl flow/check_grid.tcl flow/$*/settings.tcl $(PLATFORM_FILES))
+
+build/%/pdn.odb: build/%/pdn.stamp
+	$(call run,$*,pdn,build/$*/tapcell.odb,$(OPENROAD) flow/$*/pdn.tcl)
+
+# Placement
+build/%/gpl.stamp: build/%/pdn.odb FORCE
+	$(call stamp,$@,$< flow/global_place.tcl flow/$*/settings.tcl $(PLATFORM_FILES) $(SDC_DIR)/$*.func.sdc $(timing_views_$*))
+
+build/%/gpl.odb: build/%/gpl.stamp
+	$(call run,$*,global_place,build/$*/pdn.odb,$(OPENROAD) flow/global_place.tcl)
+
+build/%/resize.stamp: build/%/gpl.odb FORCE
+	$(call stamp,$@,$< flow/resize.tcl flow/$*/settings.tcl $(PLATFORM_FILES) $(SDC_DIR)/$*.func.sdc $(timing_views_$*))
+
+build/%/resize.odb: build/%/resize.stamp
+	$(call run,$*,resize,build/$*/gpl.odb,$(OPENROAD) flow/resize.tcl)
+
+build/%/place.stamp: build/%/resize.odb FORCE
+	$(call stamp,$@,$< flow/detail_place.tcl $(PLATFORM_FILES))
+
+build/%/place.odb: build/%/place.stamp
+	$(call run,$*,detail_place,build/$*/resize.odb,$(OPENROAD) flow/detail_place.tcl)
+
+# Reports and picture
+build/%/report.stamp: build/%/place.odb FORCE
+	$(call stamp,$@,$< flow/report.tcl flow/$*/settings.tcl $(PLATFORM_FILES) $(SDC_DIR)/$*.func.sdc $(timing_views_$*))
+
+build/%/reports/summary.txt: build/%/report.stamp
+	$(call run,$*,report,build/$*/place.odb,$(OPENROAD) flow/report.tcl)
+
+# Slice views for the top, one session each
+build/rtx_slice/views.stamp: build/rtx_slice/place.odb FORCE
+	$(call stamp,$@,$< flow/views.tcl $(PLATFORM_FILES) $(SDC_DIR)/rtx_slice.func.sdc)
+
+$(VIEWS)/rtx_slice.lef: build/rtx_slice/views.stamp
+	$(call run,rtx_slice,views_lef,build/rtx_slice/place.odb,VIEW=lef $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/rtx_slice_ss.lib: build/rtx_slice/views.stamp
+	$(call run,rtx_slice,views_ss,build/rtx_slice/place.odb,VIEW=liberty CORNER=SS $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/rtx_slice_ff.lib: build/rtx_slice/views.stamp
+	$(call run,rtx_slice,views_ff,build/rtx_slice/place.odb,VIEW=liberty CORNER=FF $(OPENROAD) flow/views.tcl)
+
+# Checks run on every landing
+-include ci.mk

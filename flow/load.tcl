@@ -1,0 +1,47 @@
+# Libraries, design and constraints for an OpenROAD stage
+source flow/platform.tcl
+source flow/$::env(LEVEL)/settings.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set_thread_count $::env(NUM_THREADS)
+
+# The kit's Liberty has output-pin timing groups that the reader warns about
+suppress_message STA 1212
+foreach lib $cell_libs($corner) {
+  read_liberty $lib
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+foreach block $hardened_blocks {
+  read_liberty $::env(VIEWS)/${block}_[string tolower $corner].lib
+}
+
+if {$::env(STAGE_INPUT) eq "netlist"} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach block $hardened_blocks {
+    read_lef $::env(VIEWS)/$block.lef
+  }
+  read_verilog $build/synth.v
+  link_design $level
+} else {
+  read_db $::env(STAGE_INPUT)
+}
+
+foreach pattern $dont_use {
+  set_dont_use [get_lib_cells -quiet $pattern]
+}
+
+# Constraints: a warning while reading them (a name that matches nothing, say) stops the stage
+tee -variable sdc_log [list read_sdc $::env(SDC)]
+if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $sdc_log message]} {
+  error "constraints: $message"
+}
+
+# Wire parasitics; clock nets are estimated on M5, where the tree will run
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5

@@ -1,0 +1,71 @@
+# Slice grid: M1 and M2 rails, M5 straps, M6 straps as the supply pins
+source flow/load.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Macro channels: from an MY macro to the next macro east of it in the same row
+set channels {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "MY"} continue
+  set box [$inst getBBox]
+  set nearest {}
+  foreach other [$block getInsts] {
+    if {![[$other getMaster] isBlock] || [[$other getBBox] yMin] != [$box yMin]} continue
+    set x [[$other getBBox] xMin]
+    if {$x > [$box xMax] && ($nearest eq "" || $x < [[$nearest getBBox] xMin])} {
+      set nearest $other
+    }
+  }
+  if {$nearest eq ""} continue
+  lappend channels [list [$box xMax] [$box yMin] [[$nearest getBBox] xMin] [$box yMax]]
+  set pair_pitch [expr {(2 * [$box getDX] + [[$nearest getBBox] xMin] - [$box xMax]) / double($dbu)}]
+}
+puts "pdn: [llength $channels] macro channels"
+
+# The channel buses keep M5: pdngen cuts its straps at these obstructions, which
+# go again once the grid is built.
+set m5 [[ord::get_db_tech] findLayer M5]
+set blockages {}
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  lappend blockages [odb::dbObstruction_create $block $m5 $x0 $y0 $x1 $y1]
+}
+
+# Channel rows are closed in by macros on both sides, so they get an M3 pair down
+# the middle. Channels repeat at the pitch of a macro pair, and so do these straps.
+set m3_width 0.09
+set m3_spacing 0.054
+lassign [lindex $channels 0] x0 y0 x1 y1
+set channel_centre [expr {(($x0 + $x1) / 2.0 - [[$block getCoreArea] xMin]) / $dbu}]
+set channel_offset [expr {fmod($channel_centre - $m3_width - $m3_spacing / 2, $pair_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M3 -width $m3_width -spacing $m3_spacing -pitch $pair_pitch \
+  -offset $channel_offset
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M3 M6}
+add_pdn_connect -grid core -layers {M5 M6}
+
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_64x28} -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+source flow/check_grid.tcl
+write_db $build/pdn.odb
