@@ -204,7 +204,7 @@ Each slice numbers its packets with a 16-bit slice PSN, starting at 0 after
 a core reset, and keeps the window from ``base`` (the oldest PSN not yet
 retired) to ``next`` (the PSN the next new packet gets). A PSN is in the
 window when ``(psn - base) mod 2^16 < (next - base) mod 2^16``. At most
-``WINDOW`` (1,024) PSNs are outstanding, so a new descriptor waits while
+``WINDOW`` (512) PSNs are outstanding, so a new descriptor waits while
 ``next - base = WINDOW``.
 
 New packet

@@ -77,12 +77,21 @@ Levels, clocks and modes
      - 25,000 each
      - 8 x fakeram_256x64, 1 x fakeram7_64x28
 
-That is 113,000 cells and 38 macros in all. The parameter ``WINDOW`` sets the
-number of outstanding packets per slice. It is 1,024 as planned and may be
-set from 512 to 2,048 once trial synthesis has counted the cells. It sets the
-width of the SACK window and the replay-pending vector and the number of PSN
-banks (``WINDOW/256``). The four count macros do not depend on it, so a slice
-has ``WINDOW/256 + 5`` macros. Throughput does not depend on it.
+That was 113,000 cells and 38 macros in all at the planned window. The
+parameter ``WINDOW`` sets the number of outstanding packets per slice. It was
+planned at 1,024 and may be set from 512 to 2,048 once trial synthesis has
+counted the cells. It sets the width of the SACK window and the
+replay-pending vector and the number of PSN banks (``WINDOW/256``). The four
+count macros do not depend on it, so a slice has ``WINDOW/256 + 5`` macros.
+Throughput does not depend on it.
+
+Trial synthesis gave a slice of 30,712 cells at 512, 38,022 at 1,024 and
+53,515 at 2,048 (run records, trial synthesis). We set ``WINDOW`` to 512,
+the value nearest the 25,000-cell estimate, so a slice has seven macros
+(four count banks, two PSN banks and the replay queue) and the block has 30.
+The window still covers the round trip at full rate with room to spare: a
+slice sends one packet in four cycles, so 512 outstanding packets last 2,048
+cycles (2.6 us).
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +292,7 @@ PSN tracking table
 ~~~~~~~~~~~~~~~~~~
 
 The table holds one 64-bit entry for each PSN in the window, in
-``WINDOW/256`` banks of fakeram_256x64 (four at 1,024). The bank is the low
+``WINDOW/256`` banks of fakeram_256x64 (two at 512). The bank is the low
 PSN bits and the row the rest of ``psn mod WINDOW``.
 
 .. list-table::
@@ -383,18 +392,19 @@ The scan visits only PSNs from the base up to the written pointer. The
 pointer is the PSN after the newest one whose first entry write has finished,
 and it moves in order because sends finish their first write in order. A PSN
 is assigned at intake but its entry needs the chosen path, so the write
-comes about eight cycles later, or more under contention. Take PSN 1024,
+comes about eight cycles later, or more under contention. Take PSN 512,
 assigned at cycle 0 to row 0 of bank 0, which still holds the entry of PSN 0,
 retired long ago. Without the pointer the scan could read row 0 at cycle 1,
 find PSN 0's old send time and queue a replay. That replay would send PSN
-1024 with PSN 0's queue pair and handle, decrement PSN 0's destination count
-a second time (from 0 to 255, which masks the path) and overwrite PSN 1024's
-correct entry. With the pointer, PSN 1024 is not visited until its entry
+512 with PSN 0's queue pair and handle, decrement PSN 0's destination count
+a second time (from 0 to 255, which masks the path) and overwrite PSN 512's
+correct entry. With the pointer, PSN 512 is not visited until its entry
 holds it.
 
 A PSN is visited at least once every ``WINDOW`` x 4 cycles when the scan gets
 one read in four cycles (section Memories and their traffic), which gives the
-4,096-cycle lateness that the interface document allows at 1,024.
+2,048-cycle lateness at ``WINDOW`` 512, within the 4,096 cycles that the
+interface document allows.
 
 Replay queue and engine
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -500,8 +510,9 @@ Score aging
 Scores change only through samples, and an unused path produces none. A
 path whose score rose during congestion could therefore stay out of use for
 good. For example, a score of 200 on path 3 against 20 on the others loses
-even when all 1,024 packets of a slice go to that destination, because the
-other 15 paths then hold about 69 each (a sum of 89). On every
+even when every outstanding packet of a slice goes to that destination.
+With 1,024 of them, twice our window, the other 15 paths hold about 69 each
+(a sum of 89). On every
 ``age_period``-th accepted sample, counted over the whole block, the update
 also lowers every other score of its row by one where it is above 0. With
 samples for one destination every four cycles and the default period of 16,

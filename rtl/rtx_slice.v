@@ -6,7 +6,7 @@
 // one edge after any raw pin valid, reset, ring wake, override or core activity.
 
 module rtx_slice #(
-  parameter WINDOW = 1024
+  parameter WINDOW = 512
 ) (
   input          core_clk,
   input          ring_clk,

@@ -6,7 +6,7 @@
 // credits before it takes any work.
 
 module rtx_slice_core #(
-  parameter WINDOW = 1024
+  parameter WINDOW = 512
 ) (
   input          clk,
   input          rst,

@@ -5,7 +5,7 @@
 // the grant.
 
 module rtx_slice_psn_table #(
-  parameter WINDOW = 1024
+  parameter WINDOW = 512
 ) (
   input         clk,
   input         scan_mode,

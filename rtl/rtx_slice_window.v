@@ -6,7 +6,7 @@
 // the base steps over one acknowledged PSN per cycle.
 
 module rtx_slice_window #(
-  parameter WINDOW = 1024
+  parameter WINDOW = 512
 ) (
   input         clk,
   input         rst,
