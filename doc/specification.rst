@@ -85,8 +85,8 @@ replay-pending vector and the number of PSN banks (``WINDOW/256``). The four
 count macros do not depend on it, so a slice has ``WINDOW/256 + 5`` macros.
 Throughput does not depend on it.
 
-Trial synthesis gave a slice of 30,712 cells at 512, 38,022 at 1,024 and
-53,515 at 2,048 (run records, trial synthesis). We set ``WINDOW`` to 512,
+Trial synthesis gave a slice of 31,558 cells at 512, 39,860 at 1,024 and
+56,544 at 2,048 (run records, trial synthesis). We set ``WINDOW`` to 512,
 the value nearest the 25,000-cell estimate, so a slice has seven macros
 (four count banks, two PSN banks and the replay queue) and the block has 30.
 The window still covers the round trip at full rate with room to spare: a

@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the SS corner with
+5% OCV derates and the SDC's 40 ps setup uncertainty, on ideal clocks until
+the clock tree exists. Overflow is the global placer's routing estimate
+unless the row says global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis
+     - f948690
+     - rtx_slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,678 at WINDOW 512
+     - trial_synthesis.rst
+   * - placement 1
+     - f948690
+     - rtx_slice
+     - detailed placement
+     - +4.3
+     - 0
+     - +22.1
+     - 1.1% of tiles (gpl estimate)
+     - not routed
+     - 131.76 x 131.76 die, 54.2% used
+     - placement_1.rst
+   * - placement 1
+     - f948690
+     - kindia_rtx
+     - detailed placement
+     - +142.8
+     - 0
+     - +12.4
+     - 0.36% of tiles (gpl estimate)
+     - not routed
+     - 315.68 x 277.83 die, spine 29.7% used
+     - placement_1.rst
