@@ -125,5 +125,8 @@ $(VIEWS)/rtx_slice_ss.lib: build/rtx_slice/views.stamp
 $(VIEWS)/rtx_slice_ff.lib: build/rtx_slice/views.stamp
 	$(call run,rtx_slice,views_ff,build/rtx_slice/place.odb,VIEW=liberty CORNER=FF $(OPENROAD) flow/views.tcl)
 
+# Models and testbench
+include checks.mk
+
 # Checks run on every landing
 -include ci.mk

@@ -342,12 +342,17 @@ The write always starts from the newest value of its row, which is the SRAM
 data merged with every write still in flight, so two operations on one row in
 consecutive cycles both count.
 
-Retirements gather their -1s in one pending-delta register per bank. The
-register holds the deltas of one row. It is folded into the next write to
-that row, and written on its own (a read and a write) in a free cycle of the
-bank or when a retirement for another row needs it. Under a hot destination
-a packet then costs two accesses of its bank, its send's read and write, and
-a SACK burst for that destination adds none.
+Retirements gather their -1s in one pending row per bank. The pending row
+holds the newest value of one row with the decrements applied, so it plays
+the part of the plan's pending-delta register. It is folded into the next
+write to that row, and written on its own in a free cycle of the bank. When
+a retirement needs another row, the pending row moves to a one-row write
+buffer and the new row is read, so a change of row costs one read and one
+write. Under a hot destination a packet then costs two accesses of its bank,
+its send's read and write, and a SACK burst for that destination adds none.
+Every operation in flight holds its row in a holder register that snoops
+every write to its bank, and the newest value of a row is taken from the
+pending row, else the write buffer, else the holder.
 
 SACK window and retirement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,20 +368,35 @@ Newly set bits go to the retire queue. The retire engine reads each PSN's
 entry and sends a -1 for its path to the count table. The base moves to the
 first clear bit, one PSN per cycle, but never past a PSN whose retirement or
 replay is still in flight, because the entry is reused once the base passes
-it.
+it. A PSN's bitmap and pending bits are cleared when the PSN is allocated,
+not when the base passes it, so the two vectors need no reset and the base
+never races a clear. Feedback is checked against the window from the base to
+the written pointer (section Timeout scan), which differs from the window to
+``next`` only for PSNs not yet sent.
+
+Because the base trails the retirements by a few cycles, feedback that
+arrives within a few cycles of an acknowledgment of the PSN at the base can
+find that PSN still in the window (no effect) or already behind it (counted
+as stale). Which one happens depends on timing, so ``stale`` is exact only
+for feedback that names PSNs well clear of the base.
 
 Replay-pending vector and compare table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A second ``WINDOW``-bit flop vector beside the bitmap marks PSNs with a
-replay pending. A NACK or a timeout push sets the bit and is dropped, and
-counted in ``nack_dropped``, if the bit is already set. The replay's entry
-write, or its drop, clears the bit. One PSN is therefore never replayed twice
-at once, which would decrement its old path twice and add to two new ones.
+replay in progress. The feedback stage screens a NACK or a timeout push (in
+the window, not acknowledged, no replay pending) and queues it. The replay
+engine takes the final decision at its entry read and sets the pending bit
+when the replay starts, and the replay's entry write, or its drop, clears
+it. A second push of the same PSN is therefore dropped, either at the screen
+or at the engine, and counted in ``nack_dropped``. One PSN is never replayed
+twice at once, which would decrement its old path twice and add to two new
+ones. ``nacks`` and ``timeouts`` count only pushes that start a replay or a
+failed report.
 
-A small compare table holds the PSNs between a replay's entry read and its
-entry write, one for each replay in that stretch (at most two at the
-one-in-four rate). A retirement of such a PSN waits for the write, so that it
+The compare table is made of the replay engine's registers and the op slots
+that carry replays. It covers every replay between its entry read and its
+entry write, and a retirement of such a PSN waits for the write, so that it
 decrements the new path and not the old one a second time.
 
 Timeout scan
@@ -414,7 +434,9 @@ timeout scan. Each entry holds the PSN and a retry count. A NACK's entry
 carries the ``retry`` field that the NACK returns, which is the retry count of
 the copy that was lost, and a timeout's entry carries the retry count that
 the scan read from the PSN's entry. A push into an empty queue can be popped
-in the next cycle. A full queue withholds feedback credits, so
+in the next cycle, and a NACK that finds the queue and the engine empty
+reads its PSN entry straight from the feedback stage, which is what keeps
+the NACK path at 18 cycles. A full queue withholds feedback credits, so
 ``fb_in_ready`` can fall, and pauses the scan. Nothing is dropped.
 
 The replay engine pops an entry and reads the PSN's entry. It drops the
@@ -439,7 +461,11 @@ Transmit output
 
 The transmit register sends one descriptor of 66 bits to the spine, once for
 each operation, while the slice holds a transmit credit. The slice starts
-with four, the depth of its merge queue in the spine.
+with four, the depth of its merge queue in the spine. The slice keeps three
+op slots, so at most three path-table requests are open at once. The
+send-time counter runs on the gated clock and stops only while the root gate
+is closed, which happens only with the window empty, so no send time is
+ever compared across a stop.
 
 Slice ring node
 ~~~~~~~~~~~~~~~
@@ -1047,6 +1073,105 @@ hierarchy, and the targets that ``signoff`` does not measure.
 Model-checking results
 ----------------------
 
-The results of the message and pipeline models, with their sizes, run times,
-what each left out and every counterexample found, are recorded here after
-the models have run under ``make model``.
+Both models run under ``make model`` with rumur 2025.02.02 (Debian package
+``rumur``), compiled with ``-O2 -mcx16`` and checked with four threads and a
+limit of 300 s each. They are not part of CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - time
+     - result
+   * - messages
+     - window 2, PSN space 4, 2 paths, retry limit 1, 2 messages in flight
+     - 4,039,092
+     - 63 s
+     - no error, every cover reached, empty window reachable from every state
+   * - pipeline
+     - window 2, 3 paths, counts saturating at 1 in 2-bit lanes, retry limit 2, one count row
+     - 11,668
+     - 19 s
+     - no error, every cover reached, empty window reachable from every state
+
+The messages model checks ownership of each table slot, that a replay
+carries its own packet's handle and never reads an unwritten entry, that no
+PSN is retired before some copy of it was delivered, at most one queued
+replay per slot, that a packet is reported failed only after its last copy
+was reported lost, the path counts, and deadlock. The pipeline model checks
+the count rows against the PSN table with the pending decrements applied,
+saturation and underflow, the compare-table wait, the replay-pending bit,
+that the base never passes a PSN in flight, and that the scan reads only
+written entries.
+
+Larger models ran past the limit undecided and were cut down to these sizes
+(messages at retry limit 2 and pipeline at window 3 both passed 280 s). The
+models leave out path scores and the path table, more than one destination
+and PSN bank, queue pairs, send times (a timeout may fire at any time for an
+eligible PSN), the four-cycle start rate (operations may start in any cycle,
+which covers every timing the rate limit allows), credits, counters, the
+ring, resets, clock gating and scan. Liveness is checked as reachability of
+an empty window, not as a fairness property.
+
+Each model was also run on one-line faults in scratch copies: a missing
+retry compare, a NACK that ignores the pending bit, a scan over unwritten
+PSNs, a cumulative ACK, a disabled timeout, PSN reuse with old messages in
+flight, a retirement that ignores the compare table or looks it up after the
+stage move, missing forwarding, a row read that misses later writes, a scan
+that ignores the pending bit, a dropped replay that keeps its pending bit,
+and a stalled retirement. The checker reported every one.
+
+What the models made us decide:
+
+- Feedback must reach the slice within 64,512 slice PSNs of the packet it
+  names (about 322 us at full rate), since a PSN is told apart from a newer
+  one only by the window check. The interface document states this.
+- The NACK's retry is compared with the entry at the replay's entry read, so
+  a stale NACK holds the pending bit until then. A current NACK arriving in
+  that time is dropped and its copy is recovered by the timeout.
+- The pending bit belongs to the table slot (``psn mod WINDOW``).
+- In one cycle feedback goes before the scan, and the scan sees a pending
+  bit that a NACK sets in that cycle. Reading both from the register lets
+  both pushes in.
+- The compare table is looked up on the state at the start of the cycle.
+  Deriving it from stage valid bits after the stages move misses a replay
+  passing from selection to its write.
+- Selection takes the row read at the start with every later write merged,
+  the write in progress forwarded and the pending decrements applied.
+- A packet reported failed is retired like an acknowledged one.
+
+Every counterexample that the plan gave where it was silent is a testbench
+case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing sequence in the model
+     - testbench
+   * - C1 (R1)
+     - the ACK of PSN 0 arrives as its replay reads the entry, and the
+       retirement reads the old path while the replay moves to its write
+     - ``test=replay``: an ACK in each cycle of a replay, then path choices
+       checked against the reference model
+   * - C2 (R8)
+     - a NACK and the scan push one PSN in the same cycle
+     - ``test=replay``: a NACK swept over the timeout deadline, exactly one
+       replay
+   * - C3 (second review, stale NACK)
+     - a late NACK of copy 0 arrives after the timeout replay, and at retry
+       limit 1 a packet still on its way is reported failed
+     - ``test=replay``: late NACKs with an old retry are dropped and counted
+   * - C4 (second review, scan before the first write)
+     - the scan reads PSN 0's entry in the first cycle after reset
+     - ``test=timeout``: a late path-table answer for the first packet after
+       reset and after the window wraps
+   * - C5 (R5)
+     - an ACK of PSN 1 retires lost PSN 0 of another queue pair
+     - ``test=window``: interleaved queue pairs with one lost packet
+   * - C6 (R2)
+     - two selections on consecutive cycles both take a path at its limit
+     - ``test=hotrow`` and ``test=incast``: path choices checked against the
+       reference model
