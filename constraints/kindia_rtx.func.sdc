@@ -100,10 +100,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Raw resets
 # The pins are asynchronous. They get an input delay only so that every
-# endpoint has a clock, and the bound below replaces that check.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-set_input_delay {*}$core 0 -add_delay [get_ports ring_rst_n]
+# endpoint has a clock, and the bound below replaces that check. It is taken
+# against the ideal clock, not the mean arrival, because the bound ignores
+# clock latency and a reference pin would add the tree's latency to the launch.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+set_input_delay -clock core_clk 0 -add_delay [get_ports ring_rst_n]
 # In this mode each reset pin reaches only two-flop synchronizers, the top's
 # own and those inside every slice. One core period bounds the pin to the
 # first stage.
