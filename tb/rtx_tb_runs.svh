@@ -1,0 +1,916 @@
+// The runs, one task each
+
+function automatic void random_dests(input int count, output int dests [$]);
+  dests.delete();
+  while (dests.size() < count) begin
+    int dest;
+    bit seen;
+    dest = $urandom_range(511);
+    seen = 0;
+    foreach (dests[i])
+      seen |= dests[i] == dest;
+    if (!seen)
+      dests.push_back(dest);
+  end
+endfunction
+
+task automatic set_all_slices(input int address, input int data);
+  for (int s = 0; s < 4; s++)
+    ring_write(s + 1, address, data);
+endtask
+
+// Waits for the next transmit descriptor and returns it with its cycle
+task automatic next_transmit(output bit [127:0] word, output longint at, input int limit = 400);
+  longint start, seen;
+  start = cycle;
+  seen = tx_count;
+  while (tx_count == seen) begin
+    @(posedge core_clk);
+    #0.01;
+    if (cycle - start > limit) begin
+      fail("no transmit descriptor came");
+      word = '0;
+      at = cycle;
+      return;
+    end
+  end
+  word = tx_log[seen % 64];
+  at = tx_log_cycle[seen % 64];
+endtask
+
+// Peak load: full-rate transmit, half of it replays, full-rate feedback, scan running, every gate open
+task automatic run_workload();
+  int dests [$];
+  longint start_cycle, start_count, end_cycle, end_count, new_start, replay_start;
+  longint new_end, replay_end;
+  longint desc_stalls, sent_start [4];
+  ring_write(0, 1, 2);
+  set_all_slices(1, 2);
+  set_all_slices(2, 8'h10);
+  set_all_slices(1, 3);
+  settle_config();
+  random_dests(48, dests);
+  respond_mode = RESPOND_ACK;
+  respond_delay_min = 24;
+  respond_delay_max = 160;
+  respond_nack_percent = 100;
+  respond_lose_percent = 1;
+  // Round-trip times below four keep every score at 0 under gain 2, so the closing probe can
+  // expect paths 0 to 15 whichever samples the block dropped.
+  respond_sample_percent = 60;
+  respond_rtt_max = 3;
+  offer_rotating(7600, dests);
+
+  wait_cycles(2000);
+  start_cycle = cycle;
+  start_count = tx_count;
+  new_start = sent_new[0] + sent_new[1] + sent_new[2] + sent_new[3];
+  replay_start = sent_replay[0] + sent_replay[1] + sent_replay[2] + sent_replay[3];
+  desc_stalls = desc_stall_cycles;
+  for (int s = 0; s < 4; s++)
+    sent_start[s] = sent_new[s] + sent_replay[s];
+  $display("FIGURE workload_start_ns %0.1f", $realtime);
+  while (desc_queue.size() > 200)
+    @(posedge core_clk);
+  end_cycle = cycle;
+  end_count = tx_count;
+  new_end = sent_new[0] + sent_new[1] + sent_new[2] + sent_new[3];
+  replay_end = sent_replay[0] + sent_replay[1] + sent_replay[2] + sent_replay[3];
+  $display("FIGURE workload_end_ns %0.1f", $realtime);
+  print_rate("tx_mpps", end_count - start_count, end_cycle - start_cycle);
+  $display("FIGURE replay_percent %0.1f", 100.0 * (replay_end - replay_start)
+           / ((new_end - new_start) + (replay_end - replay_start)));
+  note($sformatf("steady window %0d cycles, %0d descriptors, desc_in stalled %0d cycles, fb_in stalled %0d cycles",
+                 end_cycle - start_cycle, end_count - start_count, desc_stall_cycles - desc_stalls, fb_stall_cycles));
+  note($sformatf("sent per slice in the window: %0d %0d %0d %0d", sent_new[0] + sent_replay[0] - sent_start[0],
+                 sent_new[1] + sent_replay[1] - sent_start[1], sent_new[2] + sent_replay[2] - sent_start[2],
+                 sent_new[3] + sent_replay[3] - sent_start[3]));
+
+  quiesce();
+  respond_mode = RESPOND_NONE;
+  probe(dests);
+  check_counters();
+endtask
+
+// Descriptor and NACK latency, from idle and warm
+task automatic run_latency();
+  int worst_desc, worst_nack;
+  bit [127:0] word;
+  longint at;
+  worst_desc = 0;
+  worst_nack = 0;
+  set_all_slices(1, 0);
+  settle_config();
+  for (int round = 0; round < 2; round++)
+    for (int s = 0; s < 4; s++)
+      for (int bank = 0; bank < 2; bank++) begin
+        int latency;
+        longint taken;
+        if (round == 0)
+          wait_cycles(300);
+        else
+          wait_cycles(2);
+        send_desc(desc_word(qp_for_slice(s, 11 * bank + round), 2 * $urandom_range(255) + bank, s));
+        next_transmit(word, at);
+        taken = desc_fired_at;
+        latency = int'(at - taken);
+        note($sformatf("descriptor latency slice %0d bank %0d %s: %0d", s, bank, round ? "warm" : "idle", latency));
+        if (latency > worst_desc)
+          worst_desc = latency;
+        if (latency > 16)
+          fail($sformatf("descriptor to transmit took %0d cycles, limit 16", latency));
+
+        if (round == 0)
+          wait_cycles(300);
+        else
+          wait_cycles(2);
+        send_fb(fb_word(2, s, word[62:47], 0));
+        next_transmit(word, at);
+        latency = int'(at - fb_fired_at);
+        note($sformatf("NACK latency slice %0d bank %0d %s: %0d", s, bank, round ? "warm" : "idle", latency));
+        if (word[67:66] != 1)
+          fail("NACK did not give a replay");
+        if (latency > worst_nack)
+          worst_nack = latency;
+        if (latency > 22)
+          fail($sformatf("NACK to replay took %0d cycles, limit 22", latency));
+        send_fb(fb_word(0, s, word[62:47]));
+        wait_cycles(retire_settle);
+      end
+  $display("FIGURE latency_desc_cycles %0d", worst_desc);
+  $display("FIGURE latency_nack_cycles %0d", worst_nack);
+  quiesce();
+  check_counters();
+endtask
+
+// Reads a status byte while a core reset may tear it: old value or zero only
+task automatic read_status_pair(input int hop, input int address, input int old_value);
+  int value;
+  ring_read(hop, address, value);
+  if (value != (old_value & 255) && value != 0)
+    fail($sformatf("status byte hop %0d address %h read %h across a core reset, expected %h or 0",
+                   hop, address, value, old_value & 255));
+endtask
+
+task automatic background_traffic(input int count, input int dests [$], input int spacing = 12);
+  respond_mode = RESPOND_ACK;
+  respond_delay_min = 100;
+  respond_delay_max = 900;
+  respond_nack_percent = 10;
+  respond_sample_percent = 20;
+  respond_rtt_max = 400;
+  for (int i = 0; i < count; i++)
+    send_desc(desc_word(qp_for_slice(i % 4, $urandom_range(4095)), dests[$urandom_range(dests.size() - 1)], i),
+              -1, cycle + spacing * i);
+endtask
+
+task automatic failed_after(input int s, input int limit_expected);
+  bit [127:0] word;
+  longint at;
+  int psn;
+  int saved_mode;
+  saved_mode = respond_mode;
+  respond_mode = RESPOND_NONE;
+  send_desc(desc_word(qp_for_slice(s, 999), 17, 5));
+  next_transmit(word, at);
+  psn = word[62:47];
+  for (int retry = 0; retry <= limit_expected; retry++) begin
+    wait_cycles(30);
+    send_fb(fb_word(2, s, psn, retry));
+    next_transmit(word, at);
+    if (retry < limit_expected && word[67:66] != 1)
+      fail($sformatf("slice %0d: NACK %0d did not give a replay (retry limit %0d)", s, retry, limit_expected));
+    if (retry == limit_expected && (word[67:66] != 2 || word[65:63] != limit_expected))
+      fail($sformatf("slice %0d: no failed report at retry %0d", s, limit_expected));
+  end
+  respond_mode = saved_mode;
+endtask
+
+task automatic send_fb_wait(input bit [127:0] word, output longint at, input longint due = 0);
+  send_fb(word, due);
+  while (fb_queue.size() > 0 || (fb_in_valid && !fb_fired)) begin
+    @(posedge core_clk);
+    #0.01;
+  end
+  at = fb_fired_at;
+endtask
+
+// Core reset alone, ring reset alone, both, in mid-traffic and at minimum length
+task automatic run_resets();
+  int dests [$];
+  int value;
+  random_dests(24, dests);
+
+  note("configuration kept across a core reset alone");
+  ring_write(1, 4, 1);
+  ring_write(1, 1, 0);
+  ring_write(0, 2, 0);
+  settle_config();
+  background_traffic(300, dests);
+  wait_cycles(1500);
+  send_fb(with_sample(fb_word(3, 0, 0), 77, 3, 9, 0));
+  core_reset();
+  note("core reset alone released");
+  wait_ready();
+  background_traffic(200, dests);
+  quiesce();
+  ring_expect(1, 4, 1);
+  ring_expect(1, 1, 0);
+  ring_expect(0, 2, 0);
+  failed_after(0, 1);
+  quiesce();
+
+  note("ring reset alone: traffic goes on, configuration returns to its reset values");
+  background_traffic(400, dests);
+  wait_cycles(1200);
+  ring_reset();
+  ring_expect(1, 4, 3);
+  ring_expect(0, 2, 2);
+  quiesce();
+  settle_config();
+  failed_after(0, 3);
+  quiesce();
+
+  note("both resets together");
+  ring_write(2, 4, 5);
+  background_traffic(300, dests);
+  wait_cycles(1000);
+  fork
+    core_reset();
+    ring_reset();
+  join
+  ring_expect(2, 4, 3);
+  wait_ready();
+
+  note("a frame sent while the ring reset is low is ignored");
+  fork
+    ring_reset(8);
+    begin
+      repeat (3) @(negedge ring_clk);
+      #1;
+      ring_push({3'd1, 1'b1, 1'b0, 3'd0, 8'h04, 8'h06}, 0);
+    end
+  join
+  repeat (12) @(posedge ring_clk);
+  ring_expect(2, 4, 3);
+  background_traffic(200, dests);
+  quiesce();
+  failed_after(1, 3);
+  quiesce();
+
+  note("ring reset in each cycle of a configuration transfer; no torn timeout or limit may act");
+  background_traffic(1000, dests);
+  for (int k = 0; k < 24; k++) begin
+    int s;
+    s = k % 4;
+    ring_write(s + 1, 1, 0);
+    ring_write(s + 1, 2, 8'h7f);
+    ring_write(s + 1, 3, 8'h0f);
+    ring_write(s + 1, 4, 4);
+    ring_write(s + 1, 1, 1);
+    repeat (k) @(posedge ring_clk);
+    repeat (k % 8) @(posedge core_clk);
+    ring_reset();
+    repeat (6) @(posedge ring_clk);
+  end
+  quiesce();
+
+  note("core reset while the ring reads status words");
+  for (int k = 0; k < 8; k++) begin
+    int old_next, old_sent;
+    for (int i = 0; i < 37 + k; i++)
+      send_desc(desc_word(qp_for_slice(2, i), 300 + k, i));
+    quiesce();
+    wait_cycles(CONFIG_SETTLE);
+    old_next = next_psn[2];
+    old_sent = sent_new[2];
+    fork
+      begin
+        repeat (k) @(posedge ring_clk);
+        core_reset();
+      end
+      begin
+        for (int i = 0; i < 6; i++) begin
+          read_status_pair(3, 8'h20, old_next);
+          read_status_pair(3, 8'h21, old_next >> 8);
+          read_status_pair(3, 8'h10, old_sent);
+        end
+      end
+    join
+    wait_ready();
+  end
+
+  wait_cycles(CONFIG_SETTLE);
+  probe(dests);
+  check_counters();
+endtask
+
+// Window full, SACK blocks at every alignment, interleaved queue pairs with one lost packet, stale feedback
+task automatic run_window();
+  int value;
+  bit [127:0] word;
+  longint at;
+  int qp_a, qp_b;
+  int lost;
+  set_all_slices(1, 0);
+  settle_config();
+
+  note("fill slice 0");
+  for (int i = 0; i < WINDOW + 6; i++)
+    send_desc(desc_word(qp_for_slice(0, i % 8), 2 * (i % 5) + 1, i));
+  wait_cycles(4 * WINDOW + 300);
+  if (next_psn[0] != WINDOW)
+    fail($sformatf("window filled to %0d PSNs, expected %0d", next_psn[0], WINDOW));
+  wait_cycles(500);
+  if (next_psn[0] != WINDOW)
+    fail("packet sent beyond a full window");
+  ring_read16(1, 8'h20, value);
+  check_exact("slice 0 next", value, WINDOW);
+  ring_read16(1, 8'h1e, value);
+  check_exact("slice 0 base", value, 0);
+
+  note("an ACK behind the front frees nothing, the front frees one");
+  send_fb(fb_word(0, 0, 5));
+  wait_cycles(200);
+  if (next_psn[0] != WINDOW)
+    fail("window moved on an ACK that is not at its front");
+  send_fb(fb_word(0, 0, 0));
+  wait_cycles(200);
+  if (next_psn[0] != WINDOW + 1)
+    fail($sformatf("ACK of the front freed %0d PSNs, expected 1", next_psn[0] - WINDOW));
+
+  note("SACK blocks at every alignment to the 64-bit words of the bitmap");
+  for (int a = 0; a < 64; a++) begin
+    bit [63:0] bits;
+    bits = {$urandom, $urandom} & {$urandom, $urandom} | 64'h1;
+    send_fb(fb_word(1, 0, wrap16(base_psn[0] + wrap16(a - base_psn[0]) % 64), 0, bits));
+    wait_cycles(24);
+    if (a % 8 == 7)
+      send_fb(fb_word(1, 0, base_psn[0], 0, 64'hffff_ffff));
+  end
+  for (int i = 0; i < 600; i++)
+    send_desc(desc_word(qp_for_slice(0, i % 8), 2 * (i % 5) + 1, i));
+  wait_cycles(3000);
+  if (wrap16(next_psn[0] - base_psn[0]) != WINDOW)
+    fail($sformatf("window not refilled: base %0d next %0d", base_psn[0], next_psn[0]));
+
+  note("a SACK across the wrap of the PSN bitmap");
+  send_fb(fb_word(1, 0, wrap16(base_psn[0] - 20), 0, 64'hffff_ffff_ffff_ffff));
+  quiesce();
+
+  note("interleaved queue pairs in slice 1, the packet of B lost");
+  qp_a = qp_for_slice(1, 21);
+  qp_b = qp_for_slice(1, 22);
+  for (int i = 0; i < 9; i++)
+    send_desc(desc_word(i == 4 ? qp_b : qp_a, i == 4 ? 2 : 1, i));
+  drain();
+  lost = wrap16(next_psn[1] - 5);
+  for (int i = 0; i < 9; i++)
+    if (i != 4)
+      send_fb(fb_word(0, 1, wrap16(next_psn[1] - 9 + i)));
+  wait_cycles(retire_settle + CONFIG_SETTLE);
+  ring_read16(2, 8'h1e, value);
+  check_exact("slice 1 base behind the lost packet", value, lost);
+  send_fb(fb_word(1, 1, wrap16(lost - 4), 0, 64'h1ef));
+  send_fb(fb_word(2, 1, lost, 0));
+  next_transmit(word, at);
+  if (word[67:66] != 1 || word[62:47] != lost)
+    fail("lost packet of one queue pair was not replayed");
+  send_fb(fb_word(0, 1, lost));
+  wait_cycles(retire_settle);
+
+  // stale feedback: an ACK, a SACK and a NACK behind the base. Feedback for a PSN not yet
+  // sent is undefined, so none goes beyond next.
+  note("stale feedback behind the base");
+  send_fb(fb_word(0, 1, wrap16(base_psn[1] - 3)));
+  send_fb(fb_word(1, 0, wrap16(base_psn[0] - 70), 0, 64'h8000_0000_0000_0001));
+  send_fb(fb_word(2, 1, wrap16(base_psn[1] - 1), 0));
+  wait_cycles(200);
+  quiesce();
+  probe('{1, 3, 5, 7, 9, 2});
+  check_counters();
+endtask
+
+// Repeated NACKs, a NACK racing a timeout, a SACK in each cycle of a replay, late NACKs, retry limit, full replay queue
+task automatic run_replay();
+  bit [127:0] word;
+  longint at;
+  int psn;
+  int dests [$];
+  set_all_slices(1, 0);
+  settle_config();
+
+  note("repeated NACKs give one replay, a late NACK for the older copy is dropped");
+  for (int i = 0; i < 4; i++)
+    send_desc(desc_word(qp_for_slice(0, 5), 40, i));
+  drain();
+  psn = wrap16(next_psn[0] - 2);
+  send_fb(fb_word(2, 0, psn, 0));
+  send_fb(fb_word(2, 0, psn, 0));
+  send_fb(fb_word(2, 0, psn, 0));
+  wait_cycles(100);
+  if (slot_retry[0][psn % WINDOW] != 1)
+    fail("three NACKs of one copy did not give exactly one replay");
+  send_fb(fb_word(2, 0, psn, 0));
+  wait_cycles(100);
+  if (slot_retry[0][psn % WINDOW] != 1)
+    fail("late NACK for the older copy was acted on");
+  send_fb(fb_word(2, 0, psn, 1));
+  send_fb(fb_word(2, 0, psn, 0));
+  wait_cycles(60);
+
+  note("a late NACK for the older copy right before the NACK for the current one");
+  send_fb(fb_word(2, 0, psn, 1));
+  send_fb(fb_word(2, 0, psn, 2));
+  wait_cycles(60);
+  if (slot_retry[0][psn % WINDOW] != 3)
+    fail("NACK for the current copy lost behind a late NACK for an older one");
+  send_fb(fb_word(2, 0, psn, 3));
+  wait_cycles(60);
+  if (failed_count[0] != 1)
+    fail("retry limit 3 did not give a failed report");
+  send_fb(fb_word(2, 0, psn, 3));
+  wait_cycles(60);
+  quiesce();
+
+  note("retry limit 0 and 7");
+  ring_write(2, 4, 0);
+  settle_config();
+  failed_after(1, 0);
+  ring_write(2, 4, 7);
+  settle_config();
+  failed_after(1, 7);
+  ring_write(2, 4, 3);
+  settle_config();
+  quiesce();
+
+  note("a SACK in each cycle of a replay of one PSN");
+  for (int k = 0; k < 28; k++) begin
+    for (int i = 0; i < 3; i++)
+      send_desc(desc_word(qp_for_slice(2, 7), 60 + (k % 3), i));
+    drain();
+    wait_cycles(30);
+    psn = wrap16(next_psn[2] - 2);
+    send_fb_wait(fb_word(2, 2, psn, 0), at);
+    send_fb(fb_word(1, 2, wrap16(psn - 1 - k % 5), 0, 64'h1 << (1 + k % 5)), at + 1 + k);
+    wait_cycles(80);
+    acknowledge_all();
+    drain();
+    wait_cycles(60);
+  end
+  quiesce();
+
+  note("a NACK racing the timeout scan");
+  ring_write(4, 2, 8'h04);
+  ring_write(4, 3, 8'h00);
+  ring_write(4, 1, 8'h01);
+  settle_config();
+  for (int k = 0; k < 40; k++) begin
+    send_desc(desc_word(qp_for_slice(3, 9), 90 + (k % 2), k));
+    drain();
+    send_fb(fb_word(2, 3, wrap16(next_psn[3] - 1), 0), slot_sent[3][wrap16(next_psn[3] - 1) % WINDOW] + 200 + 4 * k);
+    wait_cycles(380);
+    acknowledge_all();
+    drain();
+    wait_cycles(30);
+  end
+  ring_write(4, 1, 8'h00);
+  settle_config();
+  quiesce();
+
+  note("replay queue full: every NACK waits, none is lost");
+  for (int i = 0; i < 300; i++)
+    send_desc(desc_word(qp_for_slice(2, 100 + i % 8), 100 + i % 16, i));
+  drain();
+  begin
+    longint stalls;
+    stalls = fb_stall_cycles;
+    for (int i = 0; i < 300; i++)
+      send_fb(fb_word(2, 2, wrap16(next_psn[2] - 300 + i), 0));
+    drain();
+    note($sformatf("fb_in_ready low for %0d cycles while the replay queue was full", fb_stall_cycles - stalls));
+    if (fb_stall_cycles == stalls)
+      fail("300 NACKs in a row never filled the replay queue");
+  end
+  wait_cycles(2000);
+  quiesce();
+  random_dests(6, dests);
+  dests.push_back(40);
+  dests.push_back(100);
+  probe(dests);
+  check_counters();
+endtask
+
+// Every slice to one destination, SACK bursts and samples
+task automatic run_incast();
+  int dest;
+  longint start_cycle, start_count, start_base;
+  int count;
+  ring_write(0, 2, 0);
+  ring_write(0, 5, 0);
+  settle_config();
+  dest = 301;
+  respond_mode = RESPOND_SACK;
+  respond_delay_min = 30;
+  respond_delay_max = 60;
+  respond_sack_span = 32;
+  respond_sample_percent = 0;
+  for (int i = 0; i < 4800; i++)
+    send_desc(desc_word(qp_for_slice(i % 4, i % 13), dest, i));
+  wait_cycles(1200);
+  start_cycle = cycle;
+  start_count = tx_count;
+  start_base = base_psn[0];
+
+  note("samples on the hot row while it is read every cycle; the high score must steer selections away");
+  for (int k = 0; k < 12; k++) begin
+    send_fb(with_sample(fb_word(3, 0, 0), dest, k % 16, k == 5 ? 12'hfff : 12'd2, 0));
+    wait_cycles(150);
+  end
+  while (desc_queue.size() > 100)
+    @(posedge core_clk);
+  count = int'(tx_count - start_count);
+  print_rate("incast_mpps", count, cycle - start_cycle);
+  if (count < (cycle - start_cycle) * 95 / 100)
+    fail($sformatf("incast sent %0d descriptors in %0d cycles, below one per cycle", count, cycle - start_cycle));
+  if (wrap16(base_psn[0] - start_base) < (cycle - start_cycle) / 4 * 9 / 10 - 100)
+    fail($sformatf("window of slice 0 moved %0d PSNs in %0d cycles under SACK bursts",
+                   wrap16(base_psn[0] - start_base), cycle - start_cycle));
+  quiesce();
+
+  note("the scores left by the samples decide the paths of later packets");
+  respond_mode = RESPOND_NONE;
+  for (int i = 0; i < 64; i++)
+    send_desc(desc_word(qp_for_slice(i % 4, 3), dest, i));
+  drain();
+  for (int s = 0; s < 4; s++)
+    if (count_table[s][dest][5] != 0)
+      fail($sformatf("slice %0d sent on path 5 of the incast row after its score rose to 255", s));
+  quiesce();
+  probe('{dest, 302, 44});
+  check_counters();
+endtask
+
+// One queue pair to one destination at full rate
+task automatic run_hotrow();
+  int dest;
+  dest = 170;
+  set_all_slices(1, 0);
+  ring_write(0, 2, 1);
+  ring_write(0, 5, 5);
+  settle_config();
+  for (int i = 0; i < 400; i++) begin
+    send_desc(desc_word(qp_for_slice(1, 3), dest, i), i % 16);
+  end
+  drain();
+  for (int p = 0; p < 16; p++)
+    if (count_table[1][dest][p] != 25)
+      fail($sformatf("count of path %0d is %0d after 400 packets, expected 25", p, count_table[1][dest][p]));
+  quiesce();
+  probe('{dest});
+
+  note("uneven scores, then traffic with feedback at full rate");
+  for (int p = 0; p < 16; p++) begin
+    send_fb(with_sample(fb_word(3, 0, 0), dest, p, 8 * p + 3, p == 9));
+    wait_cycles(6);
+  end
+  wait_cycles(40);
+  for (int i = 0; i < 300; i++)
+    send_desc(desc_word(qp_for_slice(1, 3), dest, i));
+  drain();
+  quiesce();
+  respond_mode = RESPOND_SACK;
+  respond_delay_min = 10;
+  respond_delay_max = 40;
+  respond_nack_percent = 30;
+  respond_sample_percent = 25;
+  respond_rtt_max = 200;
+  for (int i = 0; i < 1200; i++)
+    send_desc(desc_word(qp_for_slice(1, 3), dest, i));
+  drain();
+  respond_mode = RESPOND_ACK;
+  respond_nack_percent = 0;
+  quiesce();
+  probe('{171, 172});
+  check_counters();
+endtask
+
+// Every register of every node, config effects, a write to an idle slice, score aging
+task automatic run_ring();
+  int value;
+  int top_reset [6];
+  int slice_reset [5];
+  int dest;
+  top_reset = '{8'h54, 8'h00, 8'h02, 8'h40, 8'h00, 8'h10};
+  slice_reset = '{8'h53, 8'h01, 8'h80, 8'h00, 8'h03};
+
+  note("reset values, unused addresses, read-only registers");
+  for (int address = 0; address < 256; address = address + (address < 8'h24 ? 1 : 29)) begin
+    int expected;
+    expected = address < 6 ? top_reset[address] : 0;
+    ring_expect(0, address, expected);
+    for (int hop = 1; hop <= 4; hop++)
+      ring_expect(hop, address, address < 5 ? slice_reset[address] : 0);
+  end
+  for (int hop = 0; hop <= 4; hop++) begin
+    ring_write(hop, 0, 8'hff);
+    ring_expect(hop, 0, hop == 0 ? 8'h54 : 8'h53);
+    ring_write(hop, 8'h10, 8'h5a);
+    ring_expect(hop, 8'h10, 0);
+    ring_write(hop, 8'h60, 8'h5a);
+    ring_expect(hop, 8'h60, 0);
+  end
+
+  // writable registers hold their named bits, with the node that was addressed; other bits read 0
+  note("writable registers hold their named bits");
+  for (int pattern = 0; pattern < 3; pattern++) begin
+    int data [4];
+    data = pattern == 0 ? '{8'h55, 8'haa, 8'h0f, 8'hf0} : pattern == 1 ? '{8'haa, 8'h55, 8'hf0, 8'h0f} : '{8'hff, 8'hff, 8'hff, 8'hff};
+    ring_write(0, 1, data[0]);
+    ring_write(0, 2, data[1]);
+    ring_write(0, 3, data[2]);
+    ring_write(0, 4, data[3]);
+    ring_write(0, 5, data[0]);
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_write(hop, 1, data[hop - 1] + hop);
+      ring_write(hop, 2, data[(hop + 1) % 4] ^ hop);
+      ring_write(hop, 3, data[hop % 4] + hop);
+      ring_write(hop, 4, data[hop - 1] >> (hop - 1));
+    end
+    ring_expect(0, 1, data[0] & 2);
+    ring_expect(0, 2, data[1] & 7);
+    ring_expect(0, 3, data[2]);
+    ring_expect(0, 4, data[3] & 7);
+    ring_expect(0, 5, data[0]);
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_expect(hop, 1, (data[hop - 1] + hop) & 3);
+      ring_expect(hop, 2, data[(hop + 1) % 4] ^ hop);
+      ring_expect(hop, 3, (data[hop % 4] + hop) & 15);
+      ring_expect(hop, 2, (data[(hop + 1) % 4] ^ hop) & 255);
+      ring_expect(hop, 4, (data[hop - 1] >> (hop - 1)) & 7);
+    end
+  end
+
+  note("frames that find no node, frames already done, back-to-back frames");
+  for (int hop = 5; hop < 8; hop++)
+    ring_expect(hop, 0, 0);
+  ring_push({3'd2, 1'b0, 1'b1, 3'd0, 8'h00, 8'h77});
+  ring_push({3'd6, 1'b1, 1'b0, 3'd0, 8'h01, 8'h03});
+  for (int i = 0; i < 10; i++)
+    ring_push({3'(i % 5), 1'b0, 1'b0, 3'd0, 8'h00, 8'h00});
+  ring_expect(4, 0, 8'h53);
+
+  note("back to reset values");
+  ring_write(0, 1, 0);
+  ring_write(0, 2, 2);
+  ring_write(0, 3, 8'h40);
+  ring_write(0, 4, 0);
+  ring_write(0, 5, 16);
+  for (int hop = 1; hop <= 4; hop++) begin
+    ring_write(hop, 1, 1);
+    ring_write(hop, 2, 8'h80);
+    ring_write(hop, 3, 0);
+    ring_write(hop, 4, 3);
+  end
+  set_all_slices(1, 0);
+  settle_config();
+
+  note("a write to an idle slice takes effect");
+  wait_cycles(500);
+  ring_write(3, 4, 0);
+  settle_config();
+  failed_after(2, 0);
+  ring_write(3, 4, 2);
+  wait_cycles(500);
+  settle_config();
+  failed_after(2, 2);
+  quiesce();
+
+  note("gain, rtt_shift and ecn_penalty move scores, which move selections");
+  ring_write(0, 2, 0);
+  ring_write(0, 3, 8'h20);
+  ring_write(0, 4, 2);
+  ring_write(0, 5, 0);
+  settle_config();
+  dest = 222;
+  for (int p = 0; p < 16; p++) begin
+    send_fb(with_sample(fb_word(3, 0, 0), dest, p, 4 * (p ^ 5), p % 3 == 0));
+    wait_cycles(5);
+  end
+  wait_cycles(30);
+  for (int i = 0; i < 48; i++)
+    send_desc(desc_word(qp_for_slice(i % 4, 8), dest, i));
+  drain();
+  quiesce();
+
+  note("score aging: a path left alone after congestion comes back");
+  ring_write(0, 5, 4);
+  settle_config();
+  dest = 223;
+  send_fb(with_sample(fb_word(3, 0, 0), dest, 3, 60 << 2, 0));
+  wait_cycles(30);
+  for (int k = 0; k < 4 * 64; k++) begin
+    send_fb(with_sample(fb_word(3, 0, 0), dest, k % 2 == 0 ? 7 : 8, 0, 0));
+    wait_cycles(4);
+    if (k % 64 == 63) begin
+      wait_cycles(30);
+      for (int i = 0; i < 16; i++)
+        send_desc(desc_word(qp_for_slice(0, 4), dest, i));
+      drain();
+      quiesce();
+    end
+  end
+  if (score_table[dest][3] != 0)
+    fail("reference score of the congested path did not age to 0");
+  ring_write(0, 5, 16);
+  ring_write(0, 2, 2);
+  ring_write(0, 4, 0);
+  ring_write(0, 3, 8'h40);
+  settle_config();
+  probe('{223, 222, 17});
+  check_counters();
+endtask
+
+// Random queue pair hashes at full rate
+task automatic run_random();
+  int dests [$];
+  longint start_cycle, start_count;
+  random_dests(40, dests);
+  respond_mode = RESPOND_ACK;
+  respond_delay_min = 20;
+  respond_delay_max = 400;
+  respond_nack_percent = 15;
+  respond_sample_percent = 30;
+  respond_rtt_max = 600;
+  for (int i = 0; i < 7000; i++)
+    send_desc(desc_word($urandom_range(65535), dests[$urandom_range(dests.size() - 1)], i));
+  wait_cycles(1500);
+  start_cycle = cycle;
+  start_count = tx_count;
+  while (desc_queue.size() > 300)
+    @(posedge core_clk);
+  print_rate("random_mpps", tx_count - start_count, cycle - start_cycle);
+
+  note("backpressure on tx_out and the same traffic");
+  tx_ready_percent = 60;
+  retire_settle = 1200;
+  race_bound = 400;
+  drain();
+  tx_ready_percent = 100;
+  quiesce();
+  respond_mode = RESPOND_NONE;
+  probe('{dests[0], dests[1], dests[2], dests[3]});
+  check_counters();
+endtask
+
+// No traffic with hosts up, then one transfer from idle
+task automatic run_idle();
+  bit [127:0] word;
+  longint at;
+  wait_cycles(200);
+  $display("FIGURE idle_start_ns %0.1f", $realtime);
+  wait_cycles(4000);
+  $display("FIGURE idle_end_ns %0.1f", $realtime);
+  if (tx_count != 0)
+    fail("transmit descriptor while idle");
+  send_desc(desc_word(qp_for_slice(3, 1), 411, 1));
+  next_transmit(word, at);
+  if (at - desc_fired_at > 16)
+    fail($sformatf("descriptor from idle took %0d cycles", at - desc_fired_at));
+  wait_cycles(1000);
+  send_fb(fb_word(2, 3, word[62:47], 0));
+  next_transmit(word, at);
+  if (at - fb_fired_at > 22)
+    fail($sformatf("NACK from idle took %0d cycles", at - fb_fired_at));
+  send_fb(fb_word(0, 3, word[62:47]));
+  wait_cycles(1000);
+  ring_expect(4, 0, 8'h53);
+  quiesce();
+  check_counters();
+endtask
+
+// Timeout scan replays; a reused PSN slot is never replayed from the previous packet
+task automatic run_timeout();
+  int dests [$];
+  random_dests(12, dests);
+  set_all_slices(1, 0);
+  ring_write(1, 2, 8);
+  ring_write(2, 2, 4);
+  ring_write(3, 2, 16);
+  ring_write(4, 2, 1);
+  set_all_slices(3, 0);
+  set_all_slices(1, 1);
+  settle_config();
+  check_missed_timeouts = 1;
+  respond_mode = RESPOND_ACK;
+  respond_delay_min = 20;
+  respond_delay_max = 120;
+  respond_lose_percent = 3;
+  respond_sample_percent = 10;
+  respond_rtt_max = 40;
+  for (int i = 0; i < 4 * (2 * WINDOW + 100); i++)
+    send_desc(desc_word(qp_for_slice(i % 4, i % 64), dests[$urandom_range(dests.size() - 1)], i), -1, cycle + i);
+  drain();
+  wait_cycles(64 * 16 + 4096 + 600);
+  scoreboard_sweep();
+  for (int s = 0; s < 4; s++)
+    note($sformatf("slice %0d: %0d replays by timeout, %0d failed", s, replays_by_timeout[s], failed_count[s]));
+  respond_lose_percent = 0;
+  check_missed_timeouts = 0;
+  set_all_slices(1, 0);
+  settle_config();
+  quiesce();
+  probe('{dests[0], dests[5]});
+  check_counters();
+endtask
+
+// Directed sparse vectors from the reference model
+localparam int MODEL_LINES = 8192;
+bit [159:0] model_vectors [MODEL_LINES];
+
+task automatic run_model();
+  int index;
+  longint last_fb;
+  bit [127:0] observed [$];
+  longint seen;
+  for (int i = 0; i < MODEL_LINES; i++)
+    model_vectors[i] = '0;
+  $readmemh("tests/cases/model.hex", model_vectors);
+  if (model_vectors[0][159:152] == 0) begin
+    fail("tests/cases/model.hex missing or empty");
+    return;
+  end
+  last_fb = 0;
+  seen = tx_count;
+  tx_collect = 1;
+  for (index = 0; index < MODEL_LINES; index++) begin
+    bit [7:0] op;
+    bit [23:0] aux;
+    bit [127:0] data;
+    op = model_vectors[index][159:152];
+    aux = model_vectors[index][151:128];
+    data = model_vectors[index][127:0];
+    if (op == 8'hff)
+      break;
+    case (op)
+      8'h01: begin
+        send_desc(data);
+        while (desc_queue.size() > 0 || (desc_in_valid && !desc_fired)) begin
+          @(posedge core_clk);
+          #0.01;
+        end
+      end
+      8'h02: begin
+        longint due;
+        due = aux != 0 ? last_fb + aux : 0;
+        if (aux != 0 && due < cycle + 1)
+          fail($sformatf("vector %0d: feedback due at %0d cannot be met", index, due));
+        send_fb(data, due);
+        while (fb_queue.size() > 0 || (fb_in_valid && !fb_fired)) begin
+          @(posedge core_clk);
+          #0.01;
+        end
+        last_fb = fb_fired_at;
+        if (aux != 0 && fb_fired_at != due)
+          fail($sformatf("vector %0d: feedback taken at %0d, planned %0d", index, fb_fired_at, due));
+      end
+      8'h03: begin
+        longint start;
+        int found;
+        start = cycle;
+        found = -1;
+        while (found < 0) begin
+          while (tx_collected.size() > 0)
+            observed.push_back(tx_collected.pop_front());
+          foreach (observed[i])
+            if (found < 0 && observed[i][46:45] == data[46:45])
+              found = i;
+          if (found < 0) begin
+            if (cycle - start > 2000) begin
+              fail($sformatf("vector %0d: expected transmit %h never came", index, data));
+              finish_run();
+            end
+            @(posedge core_clk);
+            #0.01;
+          end
+        end
+        if (observed[found] != data)
+          fail($sformatf("vector %0d: transmit %h, reference model expects %h", index, observed[found], data));
+        observed.delete(found);
+      end
+      8'h04: begin
+        repeat (aux) @(posedge core_clk);
+        #0.01;
+        if (tx_collected.size() != 0 || observed.size() != 0)
+          fail($sformatf("vector %0d: transmit descriptor the reference model does not expect", index));
+      end
+      8'h05: ring_write(aux[23:16], aux[15:8], aux[7:0]);
+      8'h06: ring_expect(aux[23:16], aux[15:8], aux[7:0]);
+      8'h07: repeat (aux) @(posedge core_clk);
+      default: fail($sformatf("vector %0d: unknown operation %h", index, op));
+    endcase
+  end
+  if (index >= MODEL_LINES || model_vectors[index][159:152] != 8'hff)
+    fail("model vectors have no end marker");
+  note($sformatf("%0d model vectors run", index));
+endtask
