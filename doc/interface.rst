@@ -218,21 +218,36 @@ New packet
 Acknowledgment
    An ACK, or a set bit of a SACK, for a PSN in the window that is not yet
    acknowledged marks it acknowledged, and its path's count falls by one.
-   ``base`` then moves past every acknowledged PSN at its front. A PSN
-   outside the window is ignored, and the message is counted as stale
-   (once, however many of its PSNs were outside).
+   Each bit of a SACK is judged against the window as the message finds it.
+   ``base`` then moves past every acknowledged PSN at its front, but never
+   before that PSN's count has fallen, so ``base`` trails the
+   acknowledgments by the retirement latency (a few cycles when idle, longer
+   after a large SACK burst, at one PSN per cycle at best). Feedback that
+   names a PSN acknowledged within that time may find it in the window (no
+   effect) or behind ``base`` (stale), and which one is free. A PSN outside
+   the window is ignored, and the message is counted as stale (once,
+   however many of its PSNs were outside). Such a message counts only as
+   stale.
 
 NACK
    A NACK for a PSN in the window that is not acknowledged and has no replay
    pending (the pending bit belongs to the table slot ``psn mod WINDOW``)
    queues a replay, unless its ``retry`` differs from the PSN's
    current retry count, in which case it reports a copy that was already
-   replayed and is dropped. Every dropped NACK is counted.
+   replayed and is dropped. The retry is compared when the replay engine
+   reads the PSN's entry, and a NACK dropped there never holds the pending
+   bit. A replay is pending from its start until its entry is written,
+   which can be up to 32 cycles after its descriptor's ``tx_out`` transfer,
+   so a NACK of the new copy within that time may be dropped (a receiver
+   cannot produce one that early). Every dropped NACK, and every queued
+   replay that the engine drops, is counted in ``nack_dropped``.
 
 Timeout
    The timeout scan visits the outstanding PSNs whose first entry write has
-   finished and that have no replay pending. A PSN sent (or last replayed)
-   ``timeout`` x 64 cycles ago or more is queued for replay. The scan only
+   finished and that have no replay pending. Send times are kept in units of
+   64 cycles, so a PSN sent (or last replayed) more than (``timeout`` - 1) x
+   64 cycles ago can be queued for replay, and one sent ``timeout`` x 64
+   cycles ago or more is queued. The scan only
    runs while the timeout scan enable is set and ``timeout`` is not zero.
    While the replay queue has room, a PSN is queued at most 4,096 cycles
    later than its deadline, since the scan shares the PSN banks with
@@ -282,7 +297,7 @@ Latency
 Latency is counted in ``core_clk`` cycles from the edge where a transfer on
 the input stream is taken to the edge where the resulting ``tx_out``
 transfer is taken, with ``tx_out_ready`` held high, every queue empty and
-the block idle beforehand.
+the block idle beforehand (no transfer on any stream for 300 cycles).
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +347,9 @@ Where requests meet
        the counts left by every operation that started before it
    * - same path-table row
      - a slice read and a sample update of that row close together
-     - the order is free for a read granted within 16 cycles of the
-       sample's transfer. Reads granted later see the update
+     - a descriptor taken from ``desc_in`` 16 or more cycles after the
+       sample's ``fb_in`` transfer sees the update, unless the sample was
+       dropped. For one taken earlier the order is free
    * - same path-table row
      - several slices read one row
      - they may be answered by one read, with the same latency
@@ -565,8 +581,8 @@ synchronizes each one locally and acts on it synchronously.
      - the ring registers return to their reset values. The core logic and
        traffic carry on
      - the reset values are copied to the core by the next handshake, so
-       traffic goes on under default configuration. The ring takes frames
-       again 4 ring cycles after the reset ends
+       traffic goes on under default configuration. The ring takes a frame
+       that starts at the fifth ring edge after the reset ends, or later
 
 Because each reset passes a two-flop synchronizer, its effect starts two or
 three edges of its own clock after the pin falls and ends two or three edges
