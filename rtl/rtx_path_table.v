@@ -4,8 +4,8 @@
 // every slice whose head request names the same row, from the cache or from a
 // bank, so the response register loads two edges after the request enters its
 // queue. Samples change a row only in the cache: the update engine allocates a
-// way, fills it from the bank (this read goes before slice reads of that bank),
-// forms the new score and marks the row dirty. Dirty rows go back to their
+// way, fills it from the bank in a cycle that no grant uses there (or ahead of
+// the slices after a short wait), forms the new score and marks the row dirty. Dirty rows go back to their
 // bank in cycles that the slices leave free.
 
 module rtx_path_table (
@@ -87,6 +87,7 @@ module rtx_path_table (
 
   // Sample intake
   wire         update_valid;
+  wire         update_next_valid;
   wire [8:0]   update_dest;
   wire [3:0]   update_path;
   wire [7:0]   update_quality;
@@ -109,6 +110,7 @@ module rtx_path_table (
     .sample_ecn           (sample_ecn),
     .pop                  (update_pop),
     .head_valid           (update_valid),
+    .next_valid           (update_next_valid),
     .head_dest            (update_dest),
     .head_path            (update_path),
     .head_quality         (update_quality),
@@ -121,7 +123,8 @@ module rtx_path_table (
   );
 
   // Update engine registers
-  reg          fill_read;
+  reg          fill_wait;
+  reg  [1:0]   fill_age;
   reg          fill_data;
   reg  [1:0]   fill_way;
   reg  [8:0]   fill_dest;
@@ -162,8 +165,19 @@ module rtx_path_table (
   wire         reserve_valid;
   wire         reserve_bank;
 
-  assign reserve_valid = fill_read | (force_writeback & writeback_valid);
-  assign reserve_bank = fill_read ? fill_dest[0] : writeback_bank;
+  // A fill read takes a cycle that no grant uses on its bank. It reserves the
+  // bank ahead of the slices only after FILL_PATIENCE cycles, or at once while
+  // another sample waits behind it, which keeps every accepted sample inside
+  // the 16 cycles. A reserved bank costs a grant whenever every waiting head is
+  // on it, and at full rate the response bus has no spare grant to make up.
+  localparam FILL_PATIENCE = 2'd3;
+
+  wire         fill_claim;
+  wire         fill_read;
+
+  assign fill_claim = fill_wait & ((fill_age == FILL_PATIENCE) | update_next_valid);
+  assign reserve_valid = fill_claim | (force_writeback & writeback_valid);
+  assign reserve_bank = fill_claim ? fill_dest[0] : writeback_bank;
 
   // Slice heads against the cache and each other
   reg  [3:0]   slice_hit;
@@ -276,6 +290,7 @@ module rtx_path_table (
   assign read_bank = grant_dest[0];
   assign bank_grant = {grant_any & read_bank, grant_any & ~read_bank};
   assign bank_read = bank_grant & {2{~grant_hit}};
+  assign fill_read = fill_claim | (fill_wait & ~bank_grant[fill_dest[0]]);
   assign bank_fill = {fill_read & fill_dest[0], fill_read & ~fill_dest[0]};
   assign writeback_go = writeback_valid & way_dirty[writeback_way] & ~walk_active & ~bank_grant[writeback_bank] & ~bank_fill[writeback_bank];
   assign bank_writeback = {writeback_go & writeback_bank, writeback_go & ~writeback_bank};
@@ -366,7 +381,7 @@ module rtx_path_table (
   wire         allocate;
   wire         back_start;
 
-  assign front_idle = ~fill_read & ~fill_data;
+  assign front_idle = ~fill_wait & ~fill_data;
   assign lookup = update_valid & front_idle & ~walk_active;
 
   // Each way's score for the sample's path is picked before the tag compare
@@ -414,13 +429,23 @@ module rtx_path_table (
   // Fill sequence: allocate, bank read, data into the way
   always @(posedge gclk) begin
     if (rst) begin
-      fill_read <= 1'b0;
+      fill_wait <= 1'b0;
+      fill_age <= 2'd0;
       fill_data <= 1'b0;
       force_writeback <= 1'b0;
       victim_pointer <= 2'd0;
     end
     else begin
-      fill_read <= allocate;
+      if (allocate) begin
+        fill_wait <= 1'b1;
+        fill_age <= 2'd0;
+      end
+      else if (fill_read) begin
+        fill_wait <= 1'b0;
+      end
+      else if (fill_wait) begin
+        fill_age <= fill_age + 2'd1;
+      end
       fill_data <= fill_read;
       force_writeback <= lookup & ~update_hit & ~victim_found & ~writeback_go;
       if (allocate) begin
@@ -579,6 +604,6 @@ module rtx_path_table (
 
   // Dirty rows do not hold the root gate open. Reads of them hit the cache, so
   // their write-back can wait for the next busy period.
-  assign busy = (head_valid != 4'd0) | response_pending | (response_valid != 4'd0) | walk_active | fill_read | fill_data | force_writeback | back_busy | intake_busy;
+  assign busy = (head_valid != 4'd0) | response_pending | (response_valid != 4'd0) | walk_active | fill_wait | fill_data | force_writeback | back_busy | intake_busy;
 
 endmodule

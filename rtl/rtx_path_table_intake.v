@@ -19,6 +19,7 @@ module rtx_path_table_intake (
   input         sample_ecn,
   input         pop,
   output        head_valid,
+  output        next_valid,
   output [8:0]  head_dest,
   output [3:0]  head_path,
   output [7:0]  head_quality,
@@ -121,6 +122,7 @@ module rtx_path_table_intake (
   end
 
   assign head_valid = count != 2'd0;
+  assign next_valid = count == 2'd2;
   assign head_dest = entry0[8:0];
   assign head_path = entry0[12:9];
   assign head_quality = entry0[20:13];

@@ -137,6 +137,7 @@ module rtx_slice_core #(
   wire        query_in_window;
   wire        query_retiring;
   wire        query_in_flight;
+  wire        query_own;
   wire        retire_push;
   wire [15:0] retire_push_psn;
   wire [63:0] retire_push_mask;
@@ -167,7 +168,7 @@ module rtx_slice_core #(
   wire         count_alloc;
   wire [1:0]   count_alloc_slot;
   wire [8:0]   count_alloc_dest;
-  wire [2:0]   row_ready;
+  wire [3:0]   row_ready;
   wire [1:0]   sum_slot;
   wire [127:0] sum_row;
   wire         count_write;
@@ -193,6 +194,9 @@ module rtx_slice_core #(
   wire [63:0] offer_entry;
   wire        offer_start;
   wire        replay_drop;
+  wire        replay_drop_queued;
+  wire        nack_count;
+  wire        timeout_count;
   wire        replay_busy;
 
   wire        entry_write;
@@ -253,6 +257,7 @@ module rtx_slice_core #(
     .query_acked         (query_acked),
     .query_in_window     (query_in_window),
     .query_retiring      (query_retiring),
+    .query_own           (query_own),
     .retire_push         (retire_push),
     .retire_push_psn     (retire_push_psn),
     .retire_push_mask    (retire_push_mask),
@@ -351,6 +356,7 @@ module rtx_slice_core #(
     .query_in_window (query_in_window),
     .query_retiring  (query_retiring),
     .query_in_flight (query_in_flight),
+    .query_own       (query_own),
     .offer_replay    (offer_replay),
     .offer_failed    (offer_failed),
     .offer_psn       (offer_psn),
@@ -358,6 +364,7 @@ module rtx_slice_core #(
     .offer_timeout   (offer_timeout),
     .start           (offer_start),
     .drop            (replay_drop),
+    .drop_queued     (replay_drop_queued),
     .check_psn       (check_psn),
     .check_hit       (replay_check_hit),
     .busy            (replay_busy)
@@ -472,14 +479,18 @@ module rtx_slice_core #(
     .busy       (scan_busy)
   );
 
-  // Status
+  // Status counters. A replay dropped by an acknowledgment that came after its
+  // push was still queued, so it counts in nacks or timeouts and in nack_dropped.
+  assign nack_count = nack_event | (replay_drop_queued & ~offer_timeout);
+  assign timeout_count = timeout_event | (replay_drop_queued & offer_timeout);
+
   rtx_slice_status u_status (
     .clk               (clk),
     .rst               (rst),
     .sent_new_event    (sent_new_event),
     .sent_replay_event (sent_replay_event),
-    .timeout_event     (timeout_event),
-    .nack_event        (nack_event),
+    .timeout_event     (timeout_count),
+    .nack_event        (nack_count),
     .failed_event      (failed_event),
     .stale_event       (stale_event),
     .drop_event        (drop_event),

@@ -14,7 +14,7 @@ module rtx_slice_count (
   input          alloc_valid,
   input  [1:0]   alloc_slot,
   input  [8:0]   alloc_dest,
-  output [2:0]   row_ready,
+  output [3:0]   row_ready,
   input  [1:0]   sum_slot,
   output [127:0] sum_row,
   input          write_valid,
@@ -34,13 +34,13 @@ module rtx_slice_count (
   reg [7:0] walk_row;
 
   // Op row holders
-  reg [2:0]   holder_valid;
-  reg [2:0]   holder_need;
-  reg [2:0]   holder_reading;
-  reg [2:0]   holder_have;
-  reg [2:0]   holder_bank;
-  reg [7:0]   holder_row [0:2];
-  reg [127:0] holder_data [0:2];
+  reg [3:0]   holder_valid;
+  reg [3:0]   holder_need;
+  reg [3:0]   holder_reading;
+  reg [3:0]   holder_have;
+  reg [3:0]   holder_bank;
+  reg [7:0]   holder_row [0:3];
+  reg [127:0] holder_data [0:3];
 
   // Pending rows and write buffers, one each per bank
   wire [1:0]   pend_valid;
@@ -154,6 +154,7 @@ module rtx_slice_count (
       wire         read_0;
       wire         read_1;
       wire         read_2;
+      wire         read_3;
       wire         holder_read;
       wire [7:0]   holder_read_row;
       wire         retire_here;
@@ -181,8 +182,9 @@ module rtx_slice_count (
       assign read_0 = holder_need[0] & (holder_bank[0] == b);
       assign read_1 = holder_need[1] & (holder_bank[1] == b);
       assign read_2 = holder_need[2] & (holder_bank[2] == b);
-      assign holder_read = ~walking & ~op_write & (read_0 | read_1 | read_2);
-      assign holder_read_index[b] = read_0 ? 2'd0 : read_1 ? 2'd1 : 2'd2;
+      assign read_3 = holder_need[3] & (holder_bank[3] == b);
+      assign holder_read = ~walking & ~op_write & (read_0 | read_1 | read_2 | read_3);
+      assign holder_read_index[b] = read_0 ? 2'd0 : read_1 ? 2'd1 : read_2 ? 2'd2 : 2'd3;
       assign holder_read_row = holder_row[holder_read_index[b]];
       assign holder_read_any[b] = holder_read;
 
@@ -346,13 +348,13 @@ module rtx_slice_count (
   // Holder state
   always @(posedge clk) begin
     if (rst) begin
-      holder_valid <= 3'd0;
-      holder_need <= 3'd0;
-      holder_reading <= 3'd0;
-      holder_have <= 3'd0;
+      holder_valid <= 4'd0;
+      holder_need <= 4'd0;
+      holder_reading <= 4'd0;
+      holder_have <= 4'd0;
     end
     else begin
-      for (h = 0; h < 3; h = h + 1) begin
+      for (h = 0; h < 4; h = h + 1) begin
         if (alloc_valid & (alloc_slot == h)) begin
           holder_valid[h] <= 1'b1;
           holder_need[h] <= 1'b1;
@@ -379,7 +381,7 @@ module rtx_slice_count (
 
   // Holder data
   always @(posedge clk) begin
-    for (h = 0; h < 3; h = h + 1) begin
+    for (h = 0; h < 4; h = h + 1) begin
       if (alloc_valid & (alloc_slot == h)) begin
         holder_bank[h] <= alloc_dest[0];
         holder_row[h] <= alloc_dest[8:1];

@@ -1,7 +1,7 @@
 // Op scheduler and op tracking. At most one transmit operation starts in any
 // four consecutive cycles, a replay or failed report ahead of a new packet,
 // and each start takes a transmit credit. A new packet or replay holds one of
-// three op slots while it waits for its path-quality row and count row. We
+// four op slots while it waits for its path-quality row and count row. We
 // select the slots in order and at most one in four cycles, so that each op
 // writes its count row, in the cycle after its pick, before the next one sums.
 
@@ -37,7 +37,7 @@ module rtx_slice_ops (
   output         count_alloc,
   output [1:0]   count_alloc_slot,
   output [8:0]   count_alloc_dest,
-  input  [2:0]   row_ready,
+  input  [3:0]   row_ready,
   output [1:0]   sum_slot,
   input  [127:0] sum_row,
   output         count_write,
@@ -65,17 +65,17 @@ module rtx_slice_ops (
 );
 
   // Op slots
-  reg [2:0]   slot_valid;
-  reg [2:0]   slot_replay;
-  reg [2:0]   slot_scored;
-  reg [2:0]   slot_summed;
-  reg [15:0]  slot_psn [0:2];
-  reg [15:0]  slot_qp [0:2];
-  reg [8:0]   slot_dest [0:2];
-  reg [15:0]  slot_handle [0:2];
-  reg [3:0]   slot_old_path [0:2];
-  reg [2:0]   slot_retry [0:2];
-  reg [127:0] slot_score [0:2];
+  reg [3:0]   slot_valid;
+  reg [3:0]   slot_replay;
+  reg [3:0]   slot_scored;
+  reg [3:0]   slot_summed;
+  reg [15:0]  slot_psn [0:3];
+  reg [15:0]  slot_qp [0:3];
+  reg [8:0]   slot_dest [0:3];
+  reg [15:0]  slot_handle [0:3];
+  reg [3:0]   slot_old_path [0:3];
+  reg [2:0]   slot_retry [0:3];
+  reg [127:0] slot_score [0:3];
   reg [1:0]   alloc_ptr;
   reg [1:0]   rsp_ptr;
   reg [1:0]   sum_ptr;
@@ -117,11 +117,11 @@ module rtx_slice_ops (
 
   integer s;
 
-  // Ring order over three slots
+  // Ring order over four slots
   function [1:0] step;
     input [1:0] ptr;
     begin
-      step = (ptr == 2'd2) ? 2'd0 : ptr + 2'd1;
+      step = ptr + 2'd1;
     end
   endfunction
 
@@ -161,7 +161,7 @@ module rtx_slice_ops (
   always @(posedge clk) begin
     if (rst) begin
       start_wait <= 2'd0;
-      tx_credits <= 3'd4;
+      tx_credits <= 3'd6;
     end
     else begin
       if (start_op | start_failed) begin
@@ -205,15 +205,15 @@ module rtx_slice_ops (
   // Slot state
   always @(posedge clk) begin
     if (rst) begin
-      slot_valid <= 3'd0;
-      slot_scored <= 3'd0;
-      slot_summed <= 3'd0;
+      slot_valid <= 4'd0;
+      slot_scored <= 4'd0;
+      slot_summed <= 4'd0;
       alloc_ptr <= 2'd0;
       rsp_ptr <= 2'd0;
       sum_ptr <= 2'd0;
     end
     else begin
-      for (s = 0; s < 3; s = s + 1) begin
+      for (s = 0; s < 4; s = s + 1) begin
         if (start_op & (alloc_ptr == s)) begin
           slot_valid[s] <= 1'b1;
           slot_scored[s] <= 1'b0;
@@ -244,7 +244,7 @@ module rtx_slice_ops (
   end
 
   always @(posedge clk) begin
-    for (s = 0; s < 3; s = s + 1) begin
+    for (s = 0; s < 4; s = s + 1) begin
       if (start_op & (alloc_ptr == s)) begin
         slot_replay[s] <= start_replay;
         slot_psn[s] <= op_psn;
@@ -377,10 +377,12 @@ module rtx_slice_ops (
   // Compare table, for the retire engine and for the replay engine's read
   assign check_hit = (slot_valid[0] & slot_replay[0] & (slot_psn[0] == check_psn)) |
                      (slot_valid[1] & slot_replay[1] & (slot_psn[1] == check_psn)) |
-                     (slot_valid[2] & slot_replay[2] & (slot_psn[2] == check_psn));
+                     (slot_valid[2] & slot_replay[2] & (slot_psn[2] == check_psn)) |
+                     (slot_valid[3] & slot_replay[3] & (slot_psn[3] == check_psn));
   assign query_hit = (slot_valid[0] & slot_replay[0] & (slot_psn[0] == query_psn)) |
                      (slot_valid[1] & slot_replay[1] & (slot_psn[1] == query_psn)) |
-                     (slot_valid[2] & slot_replay[2] & (slot_psn[2] == query_psn));
+                     (slot_valid[2] & slot_replay[2] & (slot_psn[2] == query_psn)) |
+                     (slot_valid[3] & slot_replay[3] & (slot_psn[3] == query_psn));
 
   assign busy = (|slot_valid) | failed_valid | out_valid | req_valid | write_valid |
                 (start_wait != 2'd0) | (sum_wait != 2'd0);

@@ -3,7 +3,9 @@
 // read, is being retired as failed or replayed already, or when the pushed
 // retry count differs from the entry's. It reports the PSN as failed when the
 // entry's count is at the limit, and otherwise offers the replay to the op
-// scheduler. A push into an empty queue may have read its entry already.
+// scheduler. A push into an empty queue may have read its entry already. A push
+// dropped only because its PSN was acknowledged after it was queued still
+// counts as queued, as well as dropped.
 
 module rtx_slice_replay (
   input         clk,
@@ -28,6 +30,7 @@ module rtx_slice_replay (
   input         query_in_window,
   input         query_retiring,
   input         query_in_flight,
+  input         query_own,
   output        offer_replay,
   output        offer_failed,
   output [15:0] offer_psn,
@@ -35,6 +38,7 @@ module rtx_slice_replay (
   output        offer_timeout,
   input         start,
   output        drop,
+  output        drop_queued,
   input  [15:0] check_psn,
   output        check_hit,
   output        busy
@@ -48,11 +52,14 @@ module rtx_slice_replay (
   reg [15:0] entry_psn;
   reg [2:0]  entry_push_retry;
   reg [63:0] entry;
-  reg        entry_gone;
+  reg        entry_busy;
+  reg        entry_acked;
+  reg        entry_own;
   reg        entry_timeout;
 
   wire [2:0] entry_retry;
   wire       stale;
+  wire       retry_match;
   wire       at_limit;
 
   // Entry read
@@ -94,13 +101,16 @@ module rtx_slice_replay (
       entry_push_retry <= read_held_retry;
       entry <= read_data;
       entry_timeout <= read_held_timeout;
-      entry_gone <= query_acked | ~query_in_window | query_retiring | query_in_flight;
+      entry_busy <= query_retiring | query_in_flight;
+      entry_acked <= query_acked | ~query_in_window;
+      entry_own <= query_own;
     end
   end
 
   // Drop, fail or replay (entry retry in bits 6:4)
   assign entry_retry = entry[6:4];
-  assign stale = entry_gone | (entry_push_retry != entry_retry);
+  assign retry_match = (entry_push_retry == entry_retry);
+  assign stale = entry_busy | entry_acked | ~retry_match;
   assign at_limit = (entry_retry == retry_limit);
 
   assign offer_replay = entry_valid & ~stale & ~at_limit;
@@ -109,6 +119,10 @@ module rtx_slice_replay (
   assign offer_entry = entry;
   assign offer_timeout = entry_timeout;
   assign drop = entry_valid & stale;
+
+  // Once the slot holds a newer PSN its retry says nothing about this push, so
+  // we take the push as current, the usual case for a NACK
+  assign drop_queued = entry_valid & ~entry_busy & entry_acked & (~entry_own | retry_match);
 
   // Compare table
   assign check_hit = (read_held & (read_held_psn == check_psn)) |

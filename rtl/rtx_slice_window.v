@@ -46,6 +46,7 @@ module rtx_slice_window #(
   output        query_acked,
   output        query_in_window,
   output        query_retiring,
+  output        query_own,
   output        retire_push,
   output [15:0] retire_push_psn,
   output [63:0] retire_push_mask,
@@ -243,6 +244,7 @@ module rtx_slice_window #(
   wire [IDX-1:0]    base_index;
   wire [15:0]       query_offset;
   wire [15:0]       query_span;
+  wire [15:0]       query_written;
   wire [63:0]       acked_words [0:WORDS-1];
   wire [WINDOW-1:0] alloc_select;
   wire [WINDOW-1:0] set_select;
@@ -410,6 +412,9 @@ module rtx_slice_window #(
   assign query_offset = query_psn - base_psn;
   assign query_span = written_ptr - base_psn;
   assign query_in_window = (query_offset < query_span);
+  // The slot still holds this PSN's entry until a PSN WINDOW later is written
+  assign query_written = written_ptr - query_psn;
+  assign query_own = (query_written <= WINDOW);
   assign query_retiring = (inject_held & (inject_held_psn == query_psn)) |
                           (f1_valid & f1_inject & (f1_psn == query_psn)) |
                           (f2_valid & f2_inject & (f2_psn == query_psn));

@@ -1,5 +1,5 @@
 // Transmit merge of the four slice streams into tx_out.
-// Each slice fills a four-entry queue at the spine end of its tx port and gets
+// Each slice fills a six-entry queue at the spine end of its tx port and gets
 // a credit back for every entry taken out. The queue heads are served
 // round-robin into a skid buffer: the round-robin side sees only the skid
 // register's state, and tx_out_ready acts only on the load enables of the
@@ -26,20 +26,44 @@ module rtx_tx_merge (
   wire [263:0] head_data;
   reg  [3:0]   take;
 
+  // Six entries per slice, one for each transmit credit. The slice holds a
+  // credit for every push, so a queue is never full when one arrives.
   genvar slice;
   generate
     for (slice = 0; slice < 4; slice = slice + 1) begin : merge
-      rtx_top_queue #(
-        .WIDTH (66)
-      ) u_queue (
-        .clk        (clk),
-        .rst        (rst),
-        .push       (slice_valid[slice]),
-        .push_data  (slice_data[slice*66 +: 66]),
-        .pop        (take[slice]),
-        .head_valid (head_valid[slice]),
-        .head_data  (head_data[slice*66 +: 66])
-      );
+      reg [65:0] entry [0:5];
+      reg [2:0]  write_pointer;
+      reg [2:0]  read_pointer;
+      reg [2:0]  count;
+      integer    e;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          write_pointer <= 3'd0;
+          read_pointer <= 3'd0;
+          count <= 3'd0;
+        end
+        else begin
+          if (slice_valid[slice]) begin
+            write_pointer <= (write_pointer == 3'd5) ? 3'd0 : write_pointer + 3'd1;
+          end
+          if (take[slice]) begin
+            read_pointer <= (read_pointer == 3'd5) ? 3'd0 : read_pointer + 3'd1;
+          end
+          count <= count + {2'd0, slice_valid[slice]} - {2'd0, take[slice]};
+        end
+      end
+
+      always @(posedge clk) begin
+        for (e = 0; e < 6; e = e + 1) begin
+          if (slice_valid[slice] && write_pointer == e[2:0]) begin
+            entry[e] <= slice_data[slice*66 +: 66];
+          end
+        end
+      end
+
+      assign head_valid[slice] = (count != 3'd0);
+      assign head_data[slice*66 +: 66] = entry[read_pointer];
     end
   endgenerate
 
