@@ -23,7 +23,7 @@
     }],
     "bench"       : {
         "top"      : "kindia_rtx_tb",
-        "files"    : ["rtl/rtx_desc_steer.v","rtl/rtx_fb_steer.v","rtl/rtx_path_table_intake.v","rtl/rtx_sram_256x128.v","rtl/rtx_top_queue.v","rtl/rtx_top_ring.v","rtl/rtx_path_table.v","rtl/rtx_tx_merge.v","rtl/kindia_rtx.v","tb/kindia_rtx_tb.sv"],
+        "files"    : ["rtl/rtx_desc_steer.v","rtl/rtx_fb_steer.v","rtl/rtx_path_table_intake.v","rtl/rtx_sram_256x128.v","rtl/rtx_top_queue.v","rtl/rtx_top_ring.v","rtl/rtx_tx_merge.v","rtl/rtx_path_table.v","rtl/kindia_rtx.v","tb/kindia_rtx_tb.sv"],
         "inc"      : ["tb"],
         "data"     : ["tests/cases/model.hex"],
         "seconds"  : 40,
