@@ -686,7 +686,7 @@ Credit rules:
   slice is ready after a core reset it returns one credit for each of its
   four intake entries and four feedback entries, and then one for each entry
   it frees. The spine sends to a slice only while it holds a credit.
-- ``tx``: the slice resets its credit count to 4, the depth of its merge
+- ``tx``: the slice resets its credit count to 6, the depth of its merge
   queue in the spine, and the spine returns one for each entry it frees.
 - ``pq``: a slice has at most four requests open. The spine keeps a
   four-entry request queue per slice and answers each slice's requests in

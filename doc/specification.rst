@@ -21,7 +21,7 @@ Overview and data flow
 
 A new packet goes through the block in six steps:
 
-1. The spine takes the descriptor into a two-entry skid buffer, so that
+1. The spine takes the descriptor into a 16-entry steering buffer, so that
    ``desc_in_ready`` comes from a register, and hashes ``qp`` to a slice as
    the interface document describes in section New-packet descriptor. QP
    0x0005, for example, goes to slice 0 (01 xor 01).
@@ -391,8 +391,11 @@ when the replay starts, and the replay's entry write, or its drop, clears
 it. A second push of the same PSN is therefore dropped, either at the screen
 or at the engine, and counted in ``nack_dropped``. One PSN is never replayed
 twice at once, which would decrement its old path twice and add to two new
-ones. ``nacks`` and ``timeouts`` count only pushes that start a replay or a
-failed report.
+ones. ``nacks`` and ``timeouts`` count the pushes that start a replay or a failed
+report, and those whose replay is dropped only because the PSN was
+acknowledged, or left the window, after the push. A NACK that arrives before
+the ACK of its PSN therefore counts as queued, as the interface document's
+table of requests that meet says.
 
 The compare table is made of the replay engine's registers and the op slots
 that carry replays. It covers every replay between its entry read and its
@@ -461,8 +464,8 @@ Transmit output
 
 The transmit register sends one descriptor of 66 bits to the spine, once for
 each operation, while the slice holds a transmit credit. The slice starts
-with four, the depth of its merge queue in the spine. The slice keeps three
-op slots, so at most three path-table requests are open at once. The
+with six, the depth of its merge queue in the spine. The slice keeps four
+op slots, so at most four path-table requests are open at once. The
 send-time counter runs on the gated clock and stops only while the root gate
 is closed, which happens only with the window empty, so no send time is
 ever compared across a stop.
@@ -482,13 +485,20 @@ Spine
 Steering
 ~~~~~~~~
 
-Descriptors and feedback each enter through a two-entry skid buffer. The
-steering register drives one shared bus per stream (41 bits of descriptor,
-85 bits of feedback) to all four slices with a valid for each, and keeps a
-credit count per slice for each stream. The counts reset to 0 and rise as the
-slice returns credits. A message for a slice without credit waits in the
-skid buffer, and ``desc_in_ready`` or ``fb_in_ready`` falls when the buffer is
-full. A feedback message that carries a sample also goes to the path-table
+Feedback enters through a two-entry skid buffer and descriptors through a
+16-entry steering buffer. The steering register drives one shared bus per
+stream (41 bits of descriptor, 85 bits of feedback) to all four slices with
+a valid for each, and keeps a credit count per slice for each stream. The
+counts reset to 0 and rise as the slice returns credits. A feedback message
+for a slice without credit waits at the head of its skid buffer. The
+descriptor buffer sends, in each cycle, the oldest descriptor whose slice
+holds a credit, and the ones behind it move up. A queue pair always hashes
+to one slice, so its order is kept. We need the deeper buffer because a
+slice that works through a run of replays (they go first) stops taking
+descriptors, and with a skid buffer its next descriptor held every other
+slice's behind it: the peak-load workload lost a start in about 16 cycles
+per slice that way. ``desc_in_ready`` or ``fb_in_ready`` falls when its
+buffer is full. A feedback message that carries a sample also goes to the path-table
 update, and a sample-only message (type 3) goes nowhere else.
 
 Path-quality table and arbiter
@@ -526,9 +536,13 @@ in the cache, first filling a clean way from the bank when the row is not
 cached, and leaves it dirty. The table accepts at most one sample in four
 cycles. Samples that come sooner are dropped and counted, and so are samples
 that arrive while the two-entry update buffer is full. The fill read of an
-update takes its bank ahead of slice reads, so that every accepted sample is
-in the cache within the 16 cycles that the interface document allows a read
-to miss it.
+update waits for a cycle in which no grant uses its bank, and takes the bank
+ahead of slice reads only after three cycles of waiting or when another
+sample waits behind it. At peak load the response bus answers exactly the
+one request per cycle that four slices make, so a grant lost to a fill is
+never made up. The bounded wait still puts every accepted sample in the
+cache within about 12 cycles, inside the 16 cycles that the interface
+document allows a read to miss it.
 
 Score aging
 ~~~~~~~~~~~
@@ -549,7 +563,7 @@ path 3 loses one step every 64 cycles and is back near 20 after about
 Transmit merge
 ~~~~~~~~~~~~~~
 
-Each slice has a four-entry merge queue in the spine, filled from its
+Each slice has a six-entry merge queue in the spine, filled from its
 transmit register and returning a credit per entry freed. A round-robin
 arbiter takes one descriptor per cycle from the queues into a skid buffer
 that drives ``tx_out_valid`` and ``tx_out_data`` from registers and takes
@@ -667,9 +681,14 @@ one per cycle, or 800 Mpps at 800 MHz. The block reaches it when the offered
 load keeps every slice busy, which means that at every start each slice has
 a descriptor in its intake or a replay queued, a free transmit credit and
 room in its window, and ``tx_out_ready`` is high. Queue pairs that rotate over
-the four slices do this. The credit loops do not limit the rate, because a
-descriptor or transmit credit returns in about five cycles and four credits
-last sixteen cycles at one operation in four. Random QP hashes leave a slice
+the four slices do this. A transmit credit is held about 13 cycles from the
+start that takes it to its return, and an op slot about 9, against 16 cycles
+for four credits and 12 for three slots at one start in four. That left
+about three cycles for the jitter of arbitration, and the workload lost
+starts to it, so a slice has four op slots and six transmit credits. A start
+that is late is never made up, because the rate limit allows no catch-up.
+The workload run measures 799.6 to 799.8 Mpps at seeds 1 to 3 (run records),
+a few starts in 12,000 cycles short of the 800 of one per cycle. Random QP hashes leave a slice
 idle now and then, and a lost start is not made up, so such a load gives
 less than 800 Mpps. The specification's figure is the workload run's.
 
@@ -690,7 +709,7 @@ cycles after it.
      - descriptor to transmit
      - NACK to replay
    * - spine input
-     - skid buffer, steering register
+     - steering buffer, steering register
      - 2
      - 2
    * - slice input
