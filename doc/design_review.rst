@@ -9,8 +9,9 @@ design's own hazards), recomputed its budgets and reported only faults they
 could show with a failing case. Findings R1 to R13 come from that review and
 S1 to S6 from a second reading of the plan. Each was settled in the plan,
 which is now the specification, and each names the run or model that must
-show it. The status column records the plan only. Run results are added as
-the runs are made.
+show it. The status column gives the state at commit 7a7227b, where every
+testbench run passes at seeds 1 to 3 and both Murphi models pass (run
+records and the specification's model-checking results).
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ the runs are made.
      - A compare table holds the PSNs between a replay's entry read and
        write, and a retirement of such a PSN waits for the write.
      - pipeline model, ``test=replay``
-     - fixed in the plan
+     - fixed, runs pass
    * - R2
      - One queue pair streams to one destination. A late path-table answer
        delays packet A's +1, packet B reads the row before it, both take
@@ -40,7 +41,7 @@ the runs are made.
        earlier operation in flight), finishes in order and applies the
        255 mask to that row.
      - pipeline model, ``test=hotrow``
-     - fixed in the plan
+     - fixed, runs pass
    * - R3
      - An idle slice's root gate is closed and its ready register holds 1.
        The spine hands over a descriptor that the gated input register never
@@ -53,7 +54,7 @@ the runs are made.
        18 of 22).
      - ``test=latency`` from idle, ``test=idle``, ``test=ring`` (write to an
        idle slice)
-     - fixed in the plan
+     - fixed, runs pass
    * - R4
      - Every slice sends to one destination, so its bank is read every cycle
        and an update, which rewrites the whole 128-bit row, never gets a
@@ -63,7 +64,7 @@ the runs are made.
        bank, takes old rows from the response bus and writes back in free
        cycles. The response bus carries a slice mask.
      - ``test=incast``
-     - fixed in the plan
+     - fixed, runs pass
    * - R5
      - QP A sends PSNs 10 and 12 to destination 1, QP B sends PSN 11 to
        destination 2 and it is lost. A cumulative ACK through 12 retires
@@ -72,7 +73,7 @@ the runs are made.
      - No feedback is cumulative. An ACK names one PSN and a SACK block sets
        only its own bits.
      - message model, ``test=window``
-     - fixed in the plan
+     - fixed, runs pass
    * - R6
      - A slice reset while idle, or from a random power-up state, computes
        its root enable from flops that read 0, so the synchronous reset gets
@@ -83,7 +84,7 @@ the runs are made.
        and the gate.
      - ``test=resets`` from idle, mid-traffic and a random start, and its
        gate-level run on the final netlist
-     - fixed in the plan
+     - fixed, ``test=resets`` passes; gate-level runs from random starts not yet run
    * - R7
      - In shift the root enable flop loads chain data, and a 0 closes the
        gate while ungated flops keep shifting. Yosys ties every ICG's SE
@@ -94,7 +95,7 @@ the runs are made.
        constraints.
      - scan shift simulation through every chain, CI floorplan and scan
        check
-     - fixed in the plan
+     - fixed, shift simulation passes on the routed slice; the final top not yet run
    * - R8
      - The timeout scan and a repeated NACK both queue one PSN. Both replays
        decrement path 3 and add to two new paths, so one count wraps and
@@ -103,7 +104,7 @@ the runs are made.
      - A replay-pending vector drops a second push, and the scan skips
        pending PSNs.
      - message model, pipeline model, ``test=replay``
-     - fixed in the plan
+     - fixed, runs pass
    * - R9
      - ``ring_rst_n`` falls while the core is taking the retry limit, and
        the core keeps a mix of old and default bits.
@@ -113,7 +114,7 @@ the runs are made.
        changes.
      - ``test=resets`` (ring reset in each cycle of a ring-to-core
        transfer)
-     - fixed in the plan
+     - fixed, runs pass
    * - R10
      - A send and a retirement on one hot row take four accesses in four
        cycles, so a 64-bit SACK block leaves a backlog that stops the
@@ -123,7 +124,7 @@ the runs are made.
        in a pending-delta register per bank that is folded into the next
        write to the row.
      - ``test=incast`` (window progress at full rate)
-     - fixed in the plan
+     - fixed, runs pass
    * - R11
      - With random QP hashes a slice's intake sometimes empties and its start
        is lost, so 800 Mpps has no headroom.
@@ -133,7 +134,7 @@ the runs are made.
        was not taken, because it breaks the count bank's budget on a hot row.
      - ``test=workload`` (``FIGURE tx_mpps``), ``test=random``
        (``FIGURE random_mpps``)
-     - fixed in the plan
+     - open: 799.6 Mpps against 800 (see A1)
    * - R12
      - The cell ceiling is twice each level's estimate, and the size check
        allows 1.5 times that, three times the estimate in all.
@@ -142,7 +143,7 @@ the runs are made.
        is met by setting ``WINDOW`` at trial synthesis and reporting the
        count against the estimate.
      - cell count in the run table at every synthesis (flow run)
-     - settled in the plan
+     - settled: 31,558 cells a slice at ``WINDOW`` 512
    * - R13
      - A functional workload opens a fine gate only when its register loads,
        so IR is taken below the defined peak. With same-rail bumps 71 um
@@ -152,7 +153,7 @@ the runs are made.
        see S6). The IR budget is split 1.9% at the top and 0.5% in a
        partition, and M8 and M9 are sized for the bump spacing.
      - ``signoff`` ir at both levels, ``test=workload``
-     - fixed in the plan
+     - open: power and ir not yet run
    * - S1
      - Intake gives PSN 1024 row 0, which still holds long-retired PSN 0.
        Before PSN 1024's entry is written, the timeout scan reads the row and
@@ -162,7 +163,7 @@ the runs are made.
      - The scan visits only PSNs from the base up to the written pointer,
        the newest PSN whose first entry write has finished.
      - ``test=timeout``, message model
-     - fixed in the plan
+     - fixed, runs pass
    * - S2
      - PSN 100 times out on path 3 and is replayed on path 5. The NACK for
        the path 3 copy then arrives, so the replay masks path 5 and may pick
@@ -173,7 +174,7 @@ the runs are made.
        it. The replay engine drops a NACK whose retry differs from the
        entry's.
      - ``test=replay`` (late NACK for an older copy), message model
-     - fixed in the plan
+     - fixed, runs pass
    * - S3
      - Congestion lifts one path's score to 200 against 20. The path never
        wins again, so it gives no samples, and its score stays until a core
@@ -182,7 +183,7 @@ the runs are made.
      - Every ``age_period``-th accepted sample also lowers the other scores
        of its row by one (default 16, 0 off).
      - ``test=ring`` (score aging)
-     - fixed in the plan
+     - fixed, runs pass
    * - S4
      - After ``core_rst_n`` alone, the core's copy of the configuration is
        back at its defaults while the ring still shows the programmed values,
@@ -192,7 +193,7 @@ the runs are made.
        word each round. After a core reset the ports stay not ready until the
        first word has arrived.
      - ``test=resets`` (configuration after a core reset alone)
-     - fixed in the plan
+     - fixed, runs pass
    * - S5
      - ``core_rst_n`` falls three core cycles before the ring takes a status
        word. The holding register clears as the ring samples it, and the ring
@@ -203,7 +204,7 @@ the runs are made.
        reset. The minimum core reset is 100 ns, longer than the ring's whole
        round trip.
      - ``test=resets`` (core reset in each cycle of a core-to-ring transfer)
-     - fixed in the plan
+     - fixed, runs pass
    * - S6
      - The override forces every fine gate open. Synthesis removed their hold
        paths, so an idle descriptor queue entry loads the bus every cycle,
@@ -213,4 +214,71 @@ the runs are made.
      - The override opens the root gates only. Fine gates follow their
        enables in the peak workload.
      - ``test=workload`` on the final netlist, ``signoff`` power and ir
-     - fixed in the plan
+     - fixed, power and ir not yet run
+
+Review of the steering and credit change
+----------------------------------------
+
+To reach the peak-load rate we deepened the descriptor steering buffer to 16
+entries with oldest-eligible selection, deferred the path table's fill reads,
+and gave each slice four op slots and six transmit credits. A reviewer with
+no part in the change worked cases through it in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - A1
+     - The rate limit allows no catch-up, so one lost start in the
+       workload's 12,000-cycle window already reads 799.9 Mpps. A fill read
+       that has waited three cycles, or a forced write-back, still takes a
+       grant when every waiting request is on its bank, and the response
+       bus never makes the cycle up.
+     - serious
+     - Not fixed yet. A fill or write-back should take its bank only in a
+       cycle whose grant is on the other bank or a cache hit, and drop the
+       sample when it cannot. The goal stays at 800.
+     - ``test=workload`` (``FIGURE tx_mpps``)
+     - open: 799.6 Mpps
+   * - A2
+     - The 16-entry oldest-eligible selection feeds the steering register
+       and the credit counters in one cycle. Alone, synthesized and placed
+       with RVT cells, the module arrived at 1,203 ps.
+     - moderate
+     - None yet: the top as a whole, placed at SS, has +104.6 ps of setup
+       slack (placement 2). A shallower structure (per-slice queues with an
+       age matrix) is the fix if routing takes the margin.
+     - placement and routing of the top
+     - open, met at placement
+   * - A3
+     - A run of more than about 20 replays on one slice while its
+       descriptors keep arriving fills the steering buffer, and the other
+       slices then wait as with the skid buffer.
+     - moderate
+     - The specification states the limit of four intake entries and 16
+       buffer places. No change to the rate rules.
+     - none yet: no run makes a replay run that long on one slice
+     - documented, not tested
+   * - A4
+     - The interface document still gave four transmit credits and the
+       specification's overview a two-entry skid buffer.
+     - minor
+     - Both documents corrected.
+     - documents
+     - fixed
+   * - A5
+     - With every cache way dirty and every grant on the fill's bank, a
+       sample reaches the cache 17 cycles after its transfer, not about 12.
+     - minor
+     - The specification derives 17 cycles. A descriptor taken 16 cycles
+       after the sample reads the cache at cycle 23, so the interface rule
+       holds.
+     - ``test=incast``, ``test=ring``
+     - documented
+

@@ -497,8 +497,12 @@ to one slice, so its order is kept. We need the deeper buffer because a
 slice that works through a run of replays (they go first) stops taking
 descriptors, and with a skid buffer its next descriptor held every other
 slice's behind it: the peak-load workload lost a start in about 16 cycles
-per slice that way. ``desc_in_ready`` or ``fb_in_ready`` falls when its
-buffer is full. A feedback message that carries a sample also goes to the path-table
+per slice that way. The buffer holds back only the stalled slice's own
+descriptors while it has room, so a slice can lag the others by its four
+intake entries and the 16 places of the buffer. A run of more than about 20
+replays on one slice while descriptors keep arriving for it fills the buffer,
+and the other slices then wait as before. ``desc_in_ready`` or
+``fb_in_ready`` falls when its buffer is full. A feedback message that carries a sample also goes to the path-table
 update, and a sample-only message (type 3) goes nowhere else.
 
 Path-quality table and arbiter
@@ -541,8 +545,13 @@ ahead of slice reads only after three cycles of waiting or when another
 sample waits behind it. At peak load the response bus answers exactly the
 one request per cycle that four slices make, so a grant lost to a fill is
 never made up. The bounded wait still puts every accepted sample in the
-cache within about 12 cycles, inside the 16 cycles that the interface
-document allows a read to miss it.
+cache within 17 cycles of its ``fb_in`` transfer. The worst case has every
+cache way dirty and every grant on the fill's bank: the sample waits for the
+one ahead of it (6 cycles), forces a write-back (1), allocates (2), waits out
+the three cycles, fills (2) and updates (3). A descriptor taken 16 cycles
+after the sample reaches the spine's request queue 5 cycles later and reads
+the cache 2 cycles after that, at cycle 23, so the interface document's rule
+holds with 6 cycles to spare.
 
 Score aging
 ~~~~~~~~~~~

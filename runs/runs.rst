@@ -53,3 +53,25 @@ unless the row says global route.
      - not routed
      - 315.68 x 277.83 die, spine 29.7% used
      - placement_1.rst
+   * - placement 2
+     - ff3c8e4
+     - rtx_slice
+     - detailed placement
+     - +4.8
+     - 0
+     - +22.0
+     - not read
+     - not routed
+     - 132.84 x 132.84 die, 54.7% used
+     - placement_2.rst
+   * - placement 2
+     - ff3c8e4
+     - kindia_rtx
+     - detailed placement
+     - +104.6
+     - 0
+     - +13.5
+     - not read
+     - not routed
+     - 317.84 x 279.99 die, spine 33.3% used
+     - placement_2.rst
