@@ -1,0 +1,4 @@
+# A 20 ps clock that no path can meet
+create_clock -name core_clk -period 20 [get_ports core_clk]
+set_input_delay -clock core_clk 0 [get_ports d]
+set_output_delay -clock core_clk 0 [get_ports q]

@@ -1,0 +1,12 @@
+// Four slices in a row
+module kindia_rtx (core_clk, d, q);
+ input core_clk;
+ input d;
+ output q;
+ wire [2:0] n;
+
+ rtx_slice u_slice0 (.core_clk(core_clk), .d(d), .q(n[0]));
+ rtx_slice u_slice1 (.core_clk(core_clk), .d(n[0]), .q(n[1]));
+ rtx_slice u_slice2 (.core_clk(core_clk), .d(n[1]), .q(n[2]));
+ rtx_slice u_slice3 (.core_clk(core_clk), .d(n[2]), .q(q));
+endmodule

@@ -1,0 +1,70 @@
+#!/bin/bash
+# Every own sign-off check must fail on each of these inputs, for the reason given
+cd "$(dirname "$0")/../../.." || exit 1
+cases=tests/cases/own_checks
+work=build/work_v/cases
+missing=$cases/no_such_file
+mkdir -p $work
+failed=0
+
+# expect NAME REASON COMMAND...: the command's last line must be a FAIL that contains REASON
+expect() {
+    local name=$1 reason=$2
+    shift 2
+    local output status verdict
+    output=$("$@" 2>&1)
+    status=$?
+    verdict=$(echo "$output" | tail -n 1)
+    if [ $status -ne 0 ] && [[ $verdict == *": FAIL "* ]] && [[ $verdict == *"$reason"* ]]; then
+        echo "caught   $name: $verdict"
+    else
+        echo "MISSED   $name (exit $status): $verdict"
+        failed=1
+    fi
+}
+
+# Scan shift
+scan="python3 scripts/signoff_scan_shift.py --levels rtx_slice --work $work"
+expect scan/lost-bit "pattern bit 0 came out as x" \
+    $scan --netlist rtx_slice=$cases/scan_slice.v --chains rtx_slice=$cases/scan_chains.txt
+expect scan/order "first difference at position 1" \
+    $scan --netlist rtx_slice=$cases/scan_slice.v --chains rtx_slice=$cases/scan_chains_swapped.txt
+expect scan/inversions "inverts 3 times, listed 5" \
+    $scan --netlist rtx_slice=$cases/scan_slice.v --chains rtx_slice=$cases/scan_chains_inverted.txt
+expect scan/missing-chain "no chain in the list starts at scan_in[1]" \
+    $scan --netlist rtx_slice=$cases/scan_slice.v --chains rtx_slice=$cases/scan_chains_missing.txt
+expect scan/unreadable-list "unreadable line" \
+    $scan --netlist rtx_slice=$cases/scan_slice.v --chains rtx_slice=$cases/scan_slice.v
+expect scan/missing-file "missing input $missing" \
+    $scan --netlist rtx_slice=$cases/scan_slice.v --chains rtx_slice=$missing
+
+# Four-state reset
+reset="python3 scripts/signoff_reset_x.py --levels rtx_slice --stages synth --work $work"
+expect reset/unknown "unknown after reset: rtx_slice synth tx_valid" \
+    $reset --netlist rtx_slice:synth=$cases/reset_slice.v
+expect reset/crash "iverilog exited with" \
+    $reset --netlist rtx_slice:synth=$cases/crash_slice.v
+expect reset/missing-file "missing input $missing" \
+    $reset --netlist rtx_slice:synth=$missing
+
+# Flat timing
+flat() {
+    FLAT_WORK=$work/flat FLAT_SDC_DIR=$cases/flat_sdc FLAT_TOP_NETLIST=$cases/flat_top.v \
+    FLAT_SLICE_NETLIST=$cases/flat_slice.v FLAT_TOP_SPEF=$cases/kindia_rtx.spef \
+    FLAT_SLICE_SPEF=${1:-$cases/rtx_slice.spef} scripts/signoff_flat_timing.sh
+}
+expect flat/slack "func SS setup WNS -" flat
+expect flat/missing-file "missing input $missing" flat $missing
+
+# SLVT share
+expect slvt/share "is 70.6%, limit 28%" \
+    python3 scripts/signoff_slvt_share.py --netlist rtx_slice=$cases/slvt_slice.v --netlist kindia_rtx=$cases/slvt_top.v
+expect slvt/missing-file "missing input $missing" \
+    python3 scripts/signoff_slvt_share.py --netlist rtx_slice=$missing --netlist kindia_rtx=$cases/slvt_top.v
+
+# Clock-tree slew
+slew="python3 scripts/signoff_clock_slew.py --sdc $cases/slew_sdc/rtx_slice.func.sdc --netlist rtx_slice=$cases/scan_slice.v --corners SS --work $work/clock_slew"
+expect slew/over "clock pins over the limit" $slew --spef rtx_slice=$cases/rtx_slice.spef
+expect slew/missing-file "missing input $missing" $slew --spef rtx_slice=$missing
+
+exit $failed
