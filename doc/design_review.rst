@@ -241,9 +241,11 @@ no part in the change worked cases through it in the same way.
        grant when every waiting request is on its bank, and the response
        bus never makes the cycle up.
      - serious
-     - Not fixed yet. A fill or write-back should take its bank only in a
-       cycle whose grant is on the other bank or a cache hit, and drop the
-       sample when it cannot. The goal stays at 800.
+     - Not fixed. A trial in which fills and write-backs never cost a
+       grant (samples dropped after a 12-cycle wait) lost no grant but still
+       read 799.9, 799.7 and 799.7 Mpps at seeds 1 to 3, and its drops broke
+       ``test=random``, so it was not kept. The remaining starts are lost
+       inside the slices, which is not traced yet. The goal stays at 800.
      - ``test=workload`` (``FIGURE tx_mpps``)
      - open: 799.6 Mpps
    * - A2
