@@ -391,7 +391,8 @@ task automatic run_window();
   check_counters();
 endtask
 
-// Repeated NACKs, a NACK racing a timeout, a SACK in each cycle of a replay, late NACKs, retry limit, full replay queue
+// Repeated NACKs, a NACK racing a timeout, a SACK in each cycle of a replay, late NACKs, retry limit,
+// NACKs racing a failed report, full replay queue, replays acknowledged behind a backlog
 task automatic run_replay();
   bit [127:0] word;
   longint at;
@@ -400,38 +401,41 @@ task automatic run_replay();
   set_all_slices(1, 0);
   settle_config();
 
-  note("repeated NACKs give one replay, a late NACK for the older copy is dropped");
-  for (int i = 0; i < 4; i++)
-    send_desc(desc_word(qp_for_slice(0, 5), 40, i));
-  drain();
-  psn = wrap16(next_psn[0] - 2);
-  send_fb(fb_word(2, 0, psn, 0));
-  send_fb(fb_word(2, 0, psn, 0));
-  send_fb(fb_word(2, 0, psn, 0));
-  wait_cycles(100);
-  if (slot_retry[0][psn % WINDOW] != 1)
-    fail("three NACKs of one copy did not give exactly one replay");
-  send_fb(fb_word(2, 0, psn, 0));
-  wait_cycles(100);
-  if (slot_retry[0][psn % WINDOW] != 1)
-    fail("late NACK for the older copy was acted on");
-  send_fb(fb_word(2, 0, psn, 1));
-  send_fb(fb_word(2, 0, psn, 0));
-  wait_cycles(60);
+  // on every slice, because each has its own replay engine
+  for (int s = 0; s < 4; s++) begin
+    note($sformatf("slice %0d: repeated NACKs give one replay, a late NACK for the older copy is dropped", s));
+    for (int i = 0; i < 4; i++)
+      send_desc(desc_word(qp_for_slice(s, 5), 40, i));
+    drain();
+    psn = wrap16(next_psn[s] - 2);
+    send_fb(fb_word(2, s, psn, 0));
+    send_fb(fb_word(2, s, psn, 0));
+    send_fb(fb_word(2, s, psn, 0));
+    wait_cycles(100);
+    if (slot_retry[s][psn % WINDOW] != 1)
+      fail("three NACKs of one copy did not give exactly one replay");
+    send_fb(fb_word(2, s, psn, 0));
+    wait_cycles(100);
+    if (slot_retry[s][psn % WINDOW] != 1)
+      fail("late NACK for the older copy was acted on");
+    send_fb(fb_word(2, s, psn, 1));
+    send_fb(fb_word(2, s, psn, 0));
+    wait_cycles(60);
 
-  note("a late NACK for the older copy right before the NACK for the current one");
-  send_fb(fb_word(2, 0, psn, 1));
-  send_fb(fb_word(2, 0, psn, 2));
-  wait_cycles(60);
-  if (slot_retry[0][psn % WINDOW] != 3)
-    fail("NACK for the current copy lost behind a late NACK for an older one");
-  send_fb(fb_word(2, 0, psn, 3));
-  wait_cycles(60);
-  if (failed_count[0] != 1)
-    fail("retry limit 3 did not give a failed report");
-  send_fb(fb_word(2, 0, psn, 3));
-  wait_cycles(60);
-  quiesce();
+    note("a late NACK for the older copy right before the NACK for the current one");
+    send_fb(fb_word(2, s, psn, 1));
+    send_fb(fb_word(2, s, psn, 2));
+    wait_cycles(60);
+    if (slot_retry[s][psn % WINDOW] != 3)
+      fail("NACK for the current copy lost behind a late NACK for an older one");
+    send_fb(fb_word(2, s, psn, 3));
+    wait_cycles(60);
+    if (failed_count[s] != 1)
+      fail("retry limit 3 did not give a failed report");
+    send_fb(fb_word(2, s, psn, 3));
+    wait_cycles(60);
+    quiesce();
+  end
 
   note("retry limit 0 and 7");
   ring_write(2, 4, 0);
@@ -443,6 +447,29 @@ task automatic run_replay();
   ring_write(2, 4, 3);
   settle_config();
   quiesce();
+
+  // A failed packet is retired after its report. A second NACK for it in any cycle of that
+  // retirement, queued behind NACKs of other PSNs, is dropped and never counted as queued.
+  set_all_slices(4, 0);
+  settle_config();
+  for (int s = 0; s < 4; s++) begin
+    note($sformatf("slice %0d: a second NACK in each cycle of a failed report", s));
+    for (int k = 0; k < 24; k++) begin
+      for (int i = 0; i < 3; i++)
+        send_desc(desc_word(qp_for_slice(s, 31), 70 + k % 4, i));
+      drain();
+      wait_cycles(20);
+      psn = wrap16(next_psn[s] - 3);
+      send_fb_wait(fb_word(2, s, psn, 0), at);
+      send_fb(fb_word(2, s, wrap16(psn + 1), 0), at + 1 + k);
+      send_fb(fb_word(2, s, wrap16(psn + 2), 0));
+      send_fb(fb_word(2, s, psn, 0));
+      wait_cycles(80);
+    end
+    quiesce();
+  end
+  set_all_slices(4, 3);
+  settle_config();
 
   note("a SACK in each cycle of a replay of one PSN");
   for (int k = 0; k < 28; k++) begin
@@ -478,20 +505,39 @@ task automatic run_replay();
   settle_config();
   quiesce();
 
-  note("replay queue full: every NACK waits, none is lost");
-  for (int i = 0; i < 300; i++)
-    send_desc(desc_word(qp_for_slice(2, 100 + i % 8), 100 + i % 16, i));
-  drain();
-  begin
+  // slice 1 as well, where the feedback queue of the slice fills behind the replay queue
+  for (int s = 1; s <= 2; s++) begin
     longint stalls;
+    note($sformatf("slice %0d: replay queue full, every NACK waits, none is lost", s));
+    for (int i = 0; i < 300; i++)
+      send_desc(desc_word(qp_for_slice(s, 100 + i % 8), 100 + i % 16, i));
+    drain();
     stalls = fb_stall_cycles;
     for (int i = 0; i < 300; i++)
-      send_fb(fb_word(2, 2, wrap16(next_psn[2] - 300 + i), 0));
+      send_fb(fb_word(2, s, wrap16(next_psn[s] - 300 + i), 0));
     drain();
     note($sformatf("fb_in_ready low for %0d cycles while the replay queue was full", fb_stall_cycles - stalls));
     if (fb_stall_cycles == stalls)
       fail("300 NACKs in a row never filled the replay queue");
+    wait_cycles(2000);
+    quiesce();
   end
+
+  // The last replays are read long after their ACKs, far beyond the race the bench allows
+  for (int s = 0; s < 4; s++) begin
+    note($sformatf("slice %0d: replays queued behind a backlog and acknowledged before their read are dropped", s));
+    for (int i = 0; i < 40; i++)
+      send_desc(desc_word(qp_for_slice(s, 200 + i % 4), 120 + i % 8, i));
+    drain();
+    for (int i = 0; i < 40; i++)
+      send_fb(fb_word(2, s, wrap16(next_psn[s] - 40 + i), 0));
+    for (int i = 32; i < 40; i++)
+      send_fb(fb_word(0, s, wrap16(next_psn[s] - 40 + i)));
+    drain();
+    wait_cycles(400);
+    quiesce();
+  end
+
   wait_cycles(2000);
   quiesce();
   random_dests(6, dests);
@@ -789,7 +835,7 @@ task automatic run_idle();
   check_counters();
 endtask
 
-// Timeout scan replays; a reused PSN slot is never replayed from the previous packet
+// Timeout scan replays; a reused PSN slot is never replayed from the previous packet, SACKs held behind retirement
 task automatic run_timeout();
   int dests [$];
   random_dests(12, dests);
@@ -815,6 +861,28 @@ task automatic run_timeout();
   scoreboard_sweep();
   for (int s = 0; s < 4; s++)
     note($sformatf("slice %0d: %0d replays by timeout, %0d failed", s, replays_by_timeout[s], failed_count[s]));
+
+  // A SACK that waits behind the retirement of earlier ones, while the scan pushes PSNs
+  // close to the front, must still act on all of its bits
+  note("slice 3: SACK bursts behind each other while the scan replays the newest PSNs");
+  respond_mode = RESPOND_NONE;
+  ring_write(4, 4, 7);
+  settle_config();
+  for (int round = 0; round < 4; round++) begin
+    int first;
+    first = next_psn[3];
+    for (int i = 0; i < 300; i++)
+      send_desc(desc_word(qp_for_slice(3, i % 64), dests[i % 12], i));
+    while (wrap16(next_psn[3] - first) < 260 + 8 * round)
+      @(posedge core_clk);
+    for (int block = 0; block < 4; block++)
+      send_fb(fb_word(1, 3, wrap16(first + 4 + 64 * block), 0, '1));
+    drain();
+    quiesce();
+  end
+  ring_write(4, 4, 3);
+  settle_config();
+
   respond_lose_percent = 0;
   check_missed_timeouts = 0;
   set_all_slices(1, 0);
