@@ -1,6 +1,8 @@
 # Kindia-RTX implementation flow
 
 NUM_THREADS ?= 4
+# Detailed routing gets more threads, at most eight on a shared machine
+ROUTE_THREADS ?= 8
 SDC_DIR ?= constraints
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 WINDOW ?=
@@ -12,23 +14,36 @@ export QT_QPA_PLATFORM := offscreen
 
 LEVELS := rtx_slice kindia_rtx
 VIEWS := build/rtx_slice/views
-SLICE_VIEWS := $(VIEWS)/rtx_slice.lef $(VIEWS)/rtx_slice_ss.lib $(VIEWS)/rtx_slice_ff.lib
+SLICE_VIEWS := $(VIEWS)/rtx_slice.lef $(VIEWS)/rtx_slice_ss.lib $(VIEWS)/rtx_slice_tt.lib $(VIEWS)/rtx_slice_ff.lib
 PLATFORM_FILES := flow/platform.tcl flow/load.tcl
+# Repair stages fix hold at both corners
+REPAIR_CORNERS := CORNERS="SS FF"
 
-# The top times the slices by their views
+# The top times the slices by their views, and its GDS takes in the slice's
 timing_views_kindia_rtx := $(SLICE_VIEWS)
+block_gds_kindia_rtx := build/rtx_slice/final.gds
 
-.PHONY: place clean $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place) \
+STAGES := synth floorplan gpl place scan cts route eco final gds
+.PHONY: place route final gds clean $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))) \
 	rtx_slice-views FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 place: rtx_slice-place kindia_rtx-place
+route: rtx_slice-route kindia_rtx-route
+final: rtx_slice-final kindia_rtx-final
+gds: rtx_slice-gds kindia_rtx-gds
 
 rtx_slice-synth kindia_rtx-synth: %-synth: build/%/synth.v
 rtx_slice-floorplan kindia_rtx-floorplan: %-floorplan: build/%/pdn.odb
 rtx_slice-gpl kindia_rtx-gpl: %-gpl: build/%/gpl.odb
 rtx_slice-place kindia_rtx-place: %-place: build/%/reports/summary.txt
+rtx_slice-scan kindia_rtx-scan: %-scan: build/%/scan.odb
+rtx_slice-cts kindia_rtx-cts: %-cts: build/%/cts.odb
+rtx_slice-route kindia_rtx-route: %-route: build/%/route.odb
+rtx_slice-eco kindia_rtx-eco: %-eco: build/%/eco.odb
+rtx_slice-final kindia_rtx-final: %-final: build/%/final.odb
+rtx_slice-gds kindia_rtx-gds: %-gds: build/%/final.gds
 rtx_slice-views: $(SLICE_VIEWS)
 
 clean:
@@ -112,21 +127,86 @@ build/%/report.stamp: build/%/place.odb FORCE
 build/%/reports/summary.txt: build/%/report.stamp
 	$(call run,$*,report,build/$*/place.odb,$(OPENROAD) flow/report.tcl)
 
-# Slice views for the top, one session each
-build/rtx_slice/views.stamp: build/rtx_slice/place.odb FORCE
-	$(call stamp,$@,$< flow/views.tcl $(PLATFORM_FILES) $(SDC_DIR)/rtx_slice.func.sdc)
+# Scan chains by placement
+build/%/scan.stamp: build/%/place.odb FORCE
+	$(call stamp,$@,$< flow/scan.tcl flow/$*/settings.tcl $(PLATFORM_FILES) $(SDC_DIR)/$*.func.sdc $(timing_views_$*))
+
+build/%/scan.odb: build/%/scan.stamp
+	$(call run,$*,scan,build/$*/place.odb,$(OPENROAD) flow/scan.tcl)
+
+# Clock trees and repair with propagated clocks
+build/%/cts.stamp: build/%/scan.odb FORCE
+	$(call stamp,$@,$< flow/cts.tcl flow/$*/settings.tcl $(PLATFORM_FILES) $(SDC_DIR)/$*.func.sdc $(timing_views_$*))
+
+build/%/cts.odb: build/%/cts.stamp
+	$(call run,$*,cts,build/$*/scan.odb,$(REPAIR_CORNERS) $(OPENROAD) flow/cts.tcl)
+
+# Routing
+build/%/global_route.stamp: build/%/cts.odb FORCE
+	$(call stamp,$@,$< flow/global_route.tcl flow/$*/settings.tcl $(PLATFORM_FILES) $(SDC_DIR)/$*.func.sdc $(timing_views_$*))
+
+build/%/global_route.odb: build/%/global_route.stamp
+	$(call run,$*,global_route,build/$*/cts.odb,$(REPAIR_CORNERS) $(OPENROAD) flow/global_route.tcl)
+
+build/%/route.stamp: build/%/global_route.odb FORCE
+	$(call stamp,$@,$< flow/detail_route.tcl flow/$*/settings.tcl $(PLATFORM_FILES) $(SDC_DIR)/$*.func.sdc $(timing_views_$*),ROUTE_THREADS=$(ROUTE_THREADS))
+
+build/%/route.odb: build/%/route.stamp
+	$(call run,$*,detail_route,build/$*/global_route.odb,NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/detail_route.tcl)
+
+# Timing ECO on the routed database and its extracted parasitics
+build/%/route.spef: build/%/route.odb flow/extract.tcl
+	$(call run,$*,extract,build/$*/route.odb,$(OPENROAD) flow/extract.tcl)
+
+build/%/eco.stamp: build/%/route.odb build/%/route.spef FORCE
+	$(call stamp,$@,$< build/$*/route.spef flow/eco.tcl flow/$*/settings.tcl $(PLATFORM_FILES) $(SDC_DIR)/$*.func.sdc $(timing_views_$*),ROUTE_THREADS=$(ROUTE_THREADS))
+
+build/%/eco.odb: build/%/eco.stamp
+	$(call run,$*,eco,build/$*/route.odb,$(REPAIR_CORNERS) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
+
+# Fill, then the final database, netlist, parasitics and reports
+build/%/fill.stamp: build/%/eco.odb FORCE
+	$(call stamp,$@,$< flow/fill.tcl flow/$*/settings.tcl $(PLATFORM_FILES))
+
+build/%/fill.odb: build/%/fill.stamp
+	$(call run,$*,fill,build/$*/eco.odb,$(OPENROAD) flow/fill.tcl)
+
+build/%/final.stamp: build/%/fill.odb FORCE
+	$(call stamp,$@,$< flow/final.tcl flow/chains.tcl flow/$*/settings.tcl $(PLATFORM_FILES) $(SDC_DIR)/$*.func.sdc $(timing_views_$*))
+
+build/%/final.odb: build/%/final.stamp
+	$(call run,$*,final,build/$*/fill.odb,$(REPAIR_CORNERS) $(OPENROAD) flow/final.tcl)
+
+# GDS from the final DEF, with the platform's layer map and cell layouts
+build/%/gds.stamp: build/%/final.odb FORCE
+	$(call stamp,$@,build/$*/final.def flow/gds.tcl flow/stream.py flow/platform.tcl $(block_gds_$*))
+
+build/kindia_rtx/gds.stamp: $(block_gds_kindia_rtx)
+
+build/%/final.gds: build/%/gds.stamp
+	$(call run,$*,gds,build/$*/final.def,tclsh flow/gds.tcl)
+
+# Slice views for the top from the routed slice, one session each
+build/rtx_slice/views.stamp: build/rtx_slice/final.odb FORCE
+	$(call stamp,$@,$< build/rtx_slice/final.spef flow/views.tcl $(PLATFORM_FILES) $(SDC_DIR)/rtx_slice.func.sdc)
 
 $(VIEWS)/rtx_slice.lef: build/rtx_slice/views.stamp
-	$(call run,rtx_slice,views_lef,build/rtx_slice/place.odb,VIEW=lef $(OPENROAD) flow/views.tcl)
+	$(call run,rtx_slice,views_lef,build/rtx_slice/final.odb,VIEW=lef $(OPENROAD) flow/views.tcl)
 
 $(VIEWS)/rtx_slice_ss.lib: build/rtx_slice/views.stamp
-	$(call run,rtx_slice,views_ss,build/rtx_slice/place.odb,VIEW=liberty CORNER=SS $(OPENROAD) flow/views.tcl)
+	$(call run,rtx_slice,views_ss,build/rtx_slice/final.odb,VIEW=liberty CORNER=SS $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/rtx_slice_tt.lib: build/rtx_slice/views.stamp
+	$(call run,rtx_slice,views_tt,build/rtx_slice/final.odb,VIEW=liberty CORNER=TT $(OPENROAD) flow/views.tcl)
 
 $(VIEWS)/rtx_slice_ff.lib: build/rtx_slice/views.stamp
-	$(call run,rtx_slice,views_ff,build/rtx_slice/place.odb,VIEW=liberty CORNER=FF $(OPENROAD) flow/views.tcl)
+	$(call run,rtx_slice,views_ff,build/rtx_slice/final.odb,VIEW=liberty CORNER=FF $(OPENROAD) flow/views.tcl)
 
 # Models and testbench
 include checks.mk
+
+# Own checks beside signoff
+include signoff.mk
 
 # Checks run on every landing
 -include ci.mk

@@ -8,14 +8,24 @@ set_thread_count $::env(NUM_THREADS)
 
 # The kit's Liberty has output-pin timing groups that the reader warns about
 suppress_message STA 1212
-foreach lib $cell_libs($corner) {
-  read_liberty $lib
+
+# Repair stages load the slow and the fast corner together (CORNERS), so that
+# hold is fixed at both. Reports and views load one.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib $macro_libs {
-  read_liberty $lib
-}
-foreach block $hardened_blocks {
-  read_liberty $::env(VIEWS)/${block}_[string tolower $corner].lib
+foreach corner_name $corners {
+  set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+  foreach lib $cell_libs($corner_name) {
+    read_liberty {*}$corner_args $lib
+  }
+  foreach lib $macro_libs {
+    read_liberty {*}$corner_args $lib
+  }
+  foreach block $hardened_blocks {
+    read_liberty {*}$corner_args $::env(VIEWS)/${block}_[string tolower $corner_name].lib
+  }
 }
 
 if {$::env(STAGE_INPUT) eq "netlist"} {

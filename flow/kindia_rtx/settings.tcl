@@ -27,5 +27,40 @@ set bump_pitch 50.0
 set place_density 0.55
 set setup_margin 10
 
+# Scan: the top's own chains by clock, then each slice's chains by instance,
+# chain, scan_in and scan_out
+set scan_chains {
+  core_clk scan_in[0] scan_out[0]
+  ring_clk scan_in[1] scan_out[1]
+}
+set block_chains {
+  u_slice0 0 scan_in[2] scan_out[2]
+  u_slice0 1 scan_in[3] scan_out[3]
+  u_slice1 0 scan_in[4] scan_out[4]
+  u_slice1 1 scan_in[5] scan_out[5]
+  u_slice2 0 scan_in[6] scan_out[6]
+  u_slice2 1 scan_in[7] scan_out[7]
+  u_slice3 0 scan_in[8] scan_out[8]
+  u_slice3 1 scan_in[9] scan_out[9]
+}
+set synchronizer_first_stages {*_sync.stage1*}
+set scan_buffer BUFx2_ASAP7_75t_L
+set scan_stripe 4.0
+
+# Clock tree
+set sram_clock_pin clk
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 25
+set hold_margin 5
+set block_clock_pins {core_clk ring_clk}
+set clock_delay_step 20
+
 # Routing
 set routing_layers {M1 M7}
+set clock_bottom_layer M4
+set routing_adjustment 0.25
+
+# ECO on the routed database
+set eco_hold_margin 2

@@ -99,13 +99,16 @@ proc ports_matching {args} {
   }
   return [lsort -dictionary -unique $names]
 }
+# Each pin is as high as the narrowest width in its layer's width table. At
+# 0.048 um the top's router found no access point on the M4 pins (DRT-0073)
+# and left a rect-only marker at every M6 pin it reached.
 proc place_pin_group {names y step} {
-  global pin_layers pin_pitch
+  global pin_layers pin_pitch pin_heights
   set index 0
   foreach name $names {
     set layer [lindex $pin_layers [expr {$index % 2}]]
-    place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size {0.192 0.048} \
-      -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location [list 0 $y] \
+      -pin_size [list 0.192 [dict get $pin_heights $layer]] -force_to_die_boundary
     set y [expr {$y + $step * $pin_pitch}]
     incr index
   }

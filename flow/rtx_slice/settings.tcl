@@ -15,6 +15,7 @@ set psn_macros {*u_psn_table.*}
 set replay_macros {*u_replay_queue.*}
 set pin_pitch 0.192
 set pin_layers {M4 M6}
+set pin_heights {M4 0.024 M6 0.032}
 
 # Tap cells
 set tap_distance 25
@@ -30,5 +31,30 @@ set m6_pitch 10.8
 set place_density 0.62
 set setup_margin 10
 
+# Scan: one chain per clock, clock, scan_in and scan_out
+set scan_chains {
+  core_clk scan_in[0] scan_out[0]
+  ring_clk scan_in[1] scan_out[1]
+}
+set block_chains {}
+set synchronizer_first_stages {*_sync.stage1*}
+set scan_buffer BUFx2_ASAP7_75t_L
+set scan_stripe 4.0
+
+# Clock tree
+set sram_clock_pin clk
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 25
+set hold_margin 5
+set block_clock_pins {}
+set clock_delay_step 20
+
 # Routing
 set routing_layers {M1 M6}
+set clock_bottom_layer M4
+set routing_adjustment 0.25
+
+# ECO on the routed database
+set eco_hold_margin 2

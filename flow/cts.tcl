@@ -1,0 +1,205 @@
+# Clock trees, then setup and hold repair with propagated clocks
+source flow/load.tcl
+set block [ord::get_db_block]
+
+# SRAM clock pins leave their nets while the trees are built. The builder
+# would otherwise give the macros a tree of their own, clocked well before the
+# registers that talk to them.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_names} continue
+  set pin [$inst findITerm $sram_clock_pin]
+  lappend sram_clocks $pin [$pin getNet]
+  $pin disconnect
+}
+
+# Hardened blocks' clock pins too: each is fed from its clock's root once the
+# tree stands, so that the block's own tree runs in parallel with ours
+set block_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $hardened_blocks} continue
+  foreach name $block_clock_pins {
+    set pin [$inst findITerm $name]
+    lappend block_clocks $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -repair_clock_nets -apply_ndr none
+
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the net
+# above the nearest register leaf of its own clock (gated the same way), so
+# that the macro is clocked with the registers that talk to it. Where that
+# leaf is far away, hanging the pin straight on it costs a long, slow wire.
+proc leaf_buffers {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} continue
+      lappend pending $out
+      foreach load [$out getITerms] {
+        if {[$load isInputSignal] && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+          lappend leaves $inst
+          break
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+foreach {pin root} $sram_clocks {
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  foreach leaf [leaf_buffers $root] {
+    lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register leaf below [$root getName] for [[$pin getInst] getName]"
+  }
+  set macro [$pin getInst]
+  set name [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$macro getBBox]
+  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set buffer_x [expr {[$box xMin] - [[$best getMaster] getWidth]}]
+  } else {
+    set buffer_x [$box xMax]
+  }
+  $buffer setLocation $buffer_x [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on its own buffer from %s, %.1f um from that leaf" [$macro getName] \
+    [[$pin getMTerm] getName] [[[$best findITerm A] getNet] getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Clocks propagated from here on: the constraints are read again, which also
+# moves the port delays onto the mean arrival at the registers
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# Blocks: a buffer beside each clock pin, straight from the clock's root net.
+# The block's registers then see that arrival plus the latency that its views
+# give, and our own tree is held back by delay buffers at its root until its
+# registers' mean arrival is the same.
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {![string match */CLK [get_full_name $pin]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc block_pin_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach {pin root} $::block_clocks {
+    if {[[$pin getMTerm] getName] ne $clock} continue
+    set sum [expr {$sum + [get_property [get_pins [[$pin getInst] getName]/$clock] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc add_clock_buffer {master name input x y} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# The block pins hang on a branch of their own, split off at the port by one
+# buffer, so that their long wires do not load our tree's root.
+set delay_master [[ord::get_db] findMaster $clock_root_buffer]
+foreach clock $block_clock_pins {
+  if {[llength $block_clocks] == 0} break
+  set root [[$block findBTerm $clock] getNet]
+  set tree_loads [lmap iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  lassign [[lindex $tree_loads 0] getAvgXY] found x y
+  set branch [add_clock_buffer $delay_master clkbuf_blocks_$clock $root [expr {int($x)}] [expr {int($y)}]]
+  foreach {pin root_net} $block_clocks {
+    if {[[$pin getMTerm] getName] ne $clock} continue
+    set instance [$pin getInst]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    $pin connect [add_clock_buffer $delay_master clkbuf_[$instance getName]_$clock $branch \
+      [expr {int($pin_x)}] [expr {int($pin_y)}]]
+  }
+
+  set file [open $::env(VIEWS)/[lindex $hardened_blocks 0]_ss.latency]
+  set block_latency [dict get [read $file] $clock]
+  close $file
+  estimate_parasitics -placement
+
+  # Whichever side is early gets delay buffers at its start
+  set branch_start [[$block findInst clkbuf_blocks_$clock] findITerm A]
+  set index 0
+  while 1 {
+    set ours [mean_register_arrival $clock]
+    set theirs [expr {[block_pin_arrival $clock] + $block_latency}]
+    if {abs($ours - $theirs) < $clock_delay_step / 2} break
+    set net [add_clock_buffer $delay_master clkbuf_delay_${clock}_$index $root [expr {int($x)}] [expr {int($y)}]]
+    if {$ours < $theirs} {
+      foreach iterm $tree_loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set tree_loads [list [[$block findInst clkbuf_delay_${clock}_$index] findITerm A]]
+    } else {
+      $branch_start disconnect
+      $branch_start connect $net
+      set branch_start [[$block findInst clkbuf_delay_${clock}_$index] findITerm A]
+    }
+    incr index
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s block registers at %.1f ps (pins %.1f, views %.1f), ours at %.1f, %d delay buffers" \
+    $clock $theirs [block_pin_arrival $clock] $block_latency $ours $index]
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_min_period
+
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $build/cts.odb

@@ -1,0 +1,138 @@
+# Timing ECO on the routed database: repair on its extracted parasitics, then
+# route again only what changed
+set ::clock_tree_built 1
+source flow/load.tcl
+set block [ord::get_db_block]
+set reports $build/reports
+
+foreach corner_name $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}] $build/route.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Each net's pins with their cells' masters and places, before repair
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The global route is made again before repair. With the database's guides
+# alone the resizer built parasitics from incomplete routes (RSZ-0074), and its
+# first cell swap crashed in the router's change callback (GRouteDbCbk).
+set top_layer [lindex $routing_layers end]
+set_routing_layers -signal M2-$top_layer -clock $clock_bottom_layer-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
+global_route -congestion_iterations 50
+
+# Setup is mended by sizing, Vt and pin swaps only. Moves that remove or add
+# buffers or clone gates rebuild nets from the database's global routes, and
+# buffer removal crashed there (in GlobalRouter::getPinGridPositions).
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+global_route -start_incremental
+
+# Only new and resized cells move while they are legalized
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires, if the repair has not
+# already taken them, and are routed again
+proc clear_changed_wires {pins_before} {
+  set changed 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  return $changed
+}
+set changed [clear_changed_wires $pins_before]
+
+global_route -end_incremental
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $changed nets routed again"
+
+# The router can stop on a pin that it finds no access to (DRT-1231), on nets
+# that the repair never touched. Those nets lose their wires too, and the
+# route is run once more.
+set route_command [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1]
+if {$changed == 0} {
+  puts "eco: nothing to route"
+} elseif {[catch {tee -file $reports/eco_route.log $route_command} message]} {
+  if {$message ne "DRT-1231"} {
+    error $message
+  }
+  set handle [open $reports/eco_route.log]
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [$net getName] cleared for $pin"
+  }
+  detailed_route {*}[lrange $route_command 1 end]
+}
+
+# Markers left where a new cell sits tight against its neighbours: the nets
+# named in them lose their wires and are routed once more
+if {$changed > 0} {
+  set handle [open $reports/eco_drc.rpt]
+  set names {}
+  foreach {match name} [regexp -all -inline -line {net:(\S+)} [read $handle]] {
+    lappend names $name
+  }
+  close $handle
+  set cleared 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  if {$cleared > 0} {
+    puts "eco: $cleared nets in router markers cleared and routed again"
+    detailed_route {*}[lrange $route_command 1 end]
+  }
+}
+
+set antenna_violations [check_antennas -report_file $reports/eco_antennas.rpt]
+if {$antenna_violations > 0} {
+  error "eco: $antenna_violations antenna violations, see $reports/eco_antennas.rpt"
+}
+
+write_db $build/eco.odb
