@@ -394,6 +394,7 @@ endtask
 // Repeated NACKs, a NACK racing a timeout, a SACK in each cycle of a replay, late NACKs, retry limit,
 // NACKs racing a failed report, full replay queue, replays acknowledged behind a backlog
 task automatic run_replay();
+  int race_slices [2] = '{2, 0};
   bit [127:0] word;
   longint at;
   int psn;
@@ -471,21 +472,23 @@ task automatic run_replay();
   set_all_slices(4, 3);
   settle_config();
 
-  note("a SACK in each cycle of a replay of one PSN");
-  for (int k = 0; k < 28; k++) begin
-    for (int i = 0; i < 3; i++)
-      send_desc(desc_word(qp_for_slice(2, 7), 60 + (k % 3), i));
-    drain();
-    wait_cycles(30);
-    psn = wrap16(next_psn[2] - 2);
-    send_fb_wait(fb_word(2, 2, psn, 0), at);
-    send_fb(fb_word(1, 2, wrap16(psn - 1 - k % 5), 0, 64'h1 << (1 + k % 5)), at + 1 + k);
-    wait_cycles(80);
-    acknowledge_all();
-    drain();
-    wait_cycles(60);
+  note("a SACK in each cycle of a replay of one PSN, on slices 2 and 0");
+  foreach (race_slices[n]) begin
+    for (int k = 0; k < 28; k++) begin
+      for (int i = 0; i < 3; i++)
+        send_desc(desc_word(qp_for_slice(race_slices[n], 7), 60 + (k % 3), i));
+      drain();
+      wait_cycles(30);
+      psn = wrap16(next_psn[race_slices[n]] - 2);
+      send_fb_wait(fb_word(2, race_slices[n], psn, 0), at);
+      send_fb(fb_word(1, race_slices[n], wrap16(psn - 1 - k % 5), 0, 64'h1 << (1 + k % 5)), at + 1 + k);
+      wait_cycles(80);
+      acknowledge_all();
+      drain();
+      wait_cycles(60);
+    end
+    quiesce();
   end
-  quiesce();
 
   note("a NACK racing the timeout scan");
   ring_write(4, 2, 8'h04);
