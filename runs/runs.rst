@@ -75,3 +75,14 @@ unless the row says global route.
      - not routed
      - 317.84 x 279.99 die, spine 33.3% used
      - placement_2.rst
+   * - slice route 1
+     - 59dd67f
+     - rtx_slice
+     - GDS
+     - -124.6
+     - -4,416
+     - -2.4
+     - 0 (global route)
+     - 0 router markers
+     - 5,554 um2 cells, 40,807 cells
+     - route_1.rst
