@@ -28,6 +28,7 @@ Placement figures are on ideal clocks, before the clock tree.
 | testbench, both levels | every run passes | 12 of 12 runs, seeds 1 to 3 | signoff bench, f8f936a | met |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | signoff mutants, 96ce05a | met |
 | mutants caught, slice | 85% of 30, 70% of 20 in control | 25 of 30, 15 of 20 | signoff mutants, f8f936a | open (signoff/pending) |
+| RTL coverage by the testbench, top | 90% of lines and of branches | 100% of lines, 99.9% of branches | signoff coverage, ec760dd | met |
 | Murphi models | no error, under 5 minutes each | both pass (63 s and 19 s) | `make model` | met |
 | slice cells | ceiling 50,000 (estimate 25,000) | 33,030 at `WINDOW` 512 | placement 2 synthesis, ff3c8e4 | under ceiling, 32% over estimate |
 | top's own cells | ceiling 26,000 (estimate 13,000) | 15,462 | placement 2 synthesis, ff3c8e4 | under ceiling, 19% over estimate |
@@ -37,7 +38,7 @@ Placement figures are on ideal clocks, before the clock tree.
 | routed top | no negative slack | not routed yet | | open |
 | static IR drop per rail at 1.25 times peak | at most 3% (1.9% top, 0.5% partition at peak) | not run | | open |
 | idle standard-cell power | at most 15% of full load | not run | | open |
-| scan shift through every chain | no bit lost | both slice chains pass; top chains pass on a placed stand-in of the layout | own check, 59dd67f flow | open at the top |
+| scan shift through every chain | no bit lost | both slice chains pass; the ten top chains pass on a scan-stitched placed top, not yet on a final layout | own check, 59dd67f flow | open at the top |
 | DRC, LVS, antennas, whole `signoff run` | SIGNOFF PASS at both levels | not run | | open |
 
 The design is at the trial netlist: full RTL, models and testbench, placed at
