@@ -102,3 +102,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_tx_mpps"
 min = 800
+
+# Outline at RTL freeze: four slices at 53% utilization, the spine and the
+# channels between them (88,993 um2 die at freeze), with room for the last
+# changes that reports call for
+[[goal]]
+figure = "die_area_um2"
+max = 91000

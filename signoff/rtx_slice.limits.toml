@@ -39,3 +39,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# Outline at RTL freeze: the core that 53% utilization of the synthesized cells
+# and macros gives (17,646.5 um2 die at freeze), with room for the last
+# changes that reports call for
+[[goal]]
+figure = "die_area_um2"
+max = 18000
