@@ -1,7 +1,7 @@
 # Generator of signoff/kindia_rtx.bumps.toml, the IR feed points under the bumps
 
-# Each bump feeds the M9 straps of its net under its pad, so every such strap
-# gets one point there. The pad size is an estimate.
+# Each bump feeds the M9 straps of its net under its pad, over the whole width
+# of the pad. The pad size is an estimate.
 set pad 16.0
 set output signoff/kindia_rtx.bumps.toml
 
@@ -53,9 +53,24 @@ foreach bump $bumps {
     foreach strap $straps($rail) {
         lassign $strap left bottom right top
         if {$right <= $x - $pad / 2 || $left >= $x + $pad / 2 || $top <= $y - $pad / 2 || $bottom >= $y + $pad / 2} continue
-        set point_x [expr {(max($left, $x - $pad / 2) + min($right, $x + $pad / 2)) / 2}]
-        set point_y [expr {(max($bottom, $y - $pad / 2) + min($top, $y + $pad / 2)) / 2}]
-        lappend points($rail) [format {["M9", %.3f, %.3f]} $point_x $point_y]
+        set low_x [expr {max($left, $x - $pad / 2)}]
+        set high_x [expr {min($right, $x + $pad / 2)}]
+        set low_y [expr {max($bottom, $y - $pad / 2)}]
+        set high_y [expr {min($top, $y + $pad / 2)}]
+
+        # The solver has nodes only where vias land on the strap, so one point at
+        # the bump's centre can miss every node. Tile the strap under the pad
+        # instead, in squares no longer than the strap is wide.
+        set step [expr {min($high_x - $low_x, $high_y - $low_y)}]
+        set steps_x [expr {max(1, int(ceil(($high_x - $low_x) / $step - 1e-6)))}]
+        set steps_y [expr {max(1, int(ceil(($high_y - $low_y) / $step - 1e-6)))}]
+        for {set i 0} {$i < $steps_x} {incr i} {
+            for {set j 0} {$j < $steps_y} {incr j} {
+                set point_x [expr {$low_x + ($i + 0.5) * ($high_x - $low_x) / $steps_x}]
+                set point_y [expr {$low_y + ($j + 0.5) * ($high_y - $low_y) / $steps_y}]
+                lappend points($rail) [format {["M9", %.3f, %.3f]} $point_x $point_y]
+            }
+        }
         set found 1
     }
     if {!$found} { lappend missed "$rail bump at ($x, $y)" }
