@@ -5,7 +5,10 @@
 # levels. The IR map reuses the workload activity that idle power simulates.
 
 OWN_CHECKS := scan-shift reset-x flat-timing slvt-share clock-slew clock-skew utilization idle-power ir-map
-OWN_LOGS := build/work_v/logs
+OWN_WORK ?= build/work_v
+OWN_BUILD ?= build
+export OWN_WORK OWN_BUILD
+OWN_LOGS := $(OWN_WORK)/logs
 
 .PHONY: own-checks own-checks-cases $(addprefix own-,$(OWN_CHECKS))
 

@@ -1,5 +1,6 @@
 # Shared parts of the sign-off scripts
 
+import gzip
 import os
 import re
 import subprocess
@@ -7,7 +8,10 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-WORK = Path("build/work_v")
+# Layout databases and scratch space, moved with OWN_BUILD and OWN_WORK when
+# another job is rebuilding build/
+BUILD = Path(os.environ.get("OWN_BUILD", "build"))
+WORK = Path(os.environ.get("OWN_WORK", "build/work_v"))
 LEVELS = ["rtx_slice", "kindia_rtx"]
 TOP = "kindia_rtx"
 SLICE = "rtx_slice"
@@ -63,7 +67,7 @@ def run(command, log, timeout, env=None):
 
 def layout_db(level):
     """The level's final database, or else its newest checkpoint."""
-    build = Path("build") / level
+    build = BUILD / level
     final = build / "final.odb"
     if final.is_file():
         return final
@@ -102,10 +106,10 @@ def flow_home():
 
 def final_layout(level):
     """Netlist and SPEF pattern (%CORNER%) of the level's last signoff run, else of the flow's final stage."""
-    signoff = Path("build/signoff") / level
+    signoff = BUILD / "signoff" / level
     if (signoff / "layout/final.v").is_file() and (signoff / "parasitics/SS.spef").is_file():
         return str(signoff / "layout/final.v"), str(signoff / "parasitics/%CORNER%.spef")
-    return f"build/{level}/final.v", f"build/{level}/final.spef"
+    return str(BUILD / level / "final.v"), str(BUILD / level / "final.spef")
 
 
 def cell_models():
@@ -137,6 +141,122 @@ def cell_models():
             os.replace(partial, path)
         models.append(path)
     return models
+
+
+def read_liberty_cells(paths):
+    """Pins, output functions, flop and clock-gate groups of every cell in Liberty files."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            stack = []
+            cell = pin = None
+            for line in handle:
+                bare = re.sub(r'"[^"]*"', "", line)
+                group = re.match(r"\s*(\w+)\s*\(([^)]*)\)\s*\{", line)
+                if group:
+                    kind, argument = group.group(1), group.group(2).strip()
+                    stack.append(kind)
+                    if kind == "cell" and len(stack) == 2:
+                        cell = cells.setdefault(argument, {"pins": {}, "ff": None, "gate": None, "table": ""})
+                    elif kind == "pin" and cell is not None and len(stack) == 3:
+                        pin = cell["pins"].setdefault(argument, {})
+                    elif kind == "ff" and cell is not None:
+                        cell["ff"] = {"state": [name.strip() for name in argument.split(",")]}
+                    bare = bare[bare.index("{") + 1:]
+                elif cell is not None and stack:
+                    attribute = re.match(r'\s*(\w+)\s*:\s*"?([^";]*)"?\s*;', line)
+                    if attribute:
+                        name, value = attribute.group(1), attribute.group(2).strip()
+                        if stack[-1] == "pin" and len(stack) == 3 and name in ("direction", "function"):
+                            pin[name] = value
+                        elif stack[-1] == "ff" and name in ("clocked_on", "next_state"):
+                            cell["ff"][name] = value
+                        elif stack[-1] == "cell" and name == "clock_gating_integrated_cell":
+                            cell["gate"] = value
+                    if stack[-1] == "statetable":
+                        cell["table"] += line
+                for _ in range(bare.count("}")):
+                    if stack:
+                        kind = stack.pop()
+                        if kind == "cell":
+                            cell = None
+                        elif kind == "pin":
+                            pin = None
+    return cells
+
+
+def verilog_expression(function, names, cell):
+    """A Liberty function as a Verilog expression over the given names."""
+    text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[~&|^()]|\S", text)
+    previous = None
+    for token in tokens:
+        operand = re.fullmatch(r"[A-Za-z_]\w*|[01]", token) is not None
+        if token not in "~&|^()" and not operand or operand and token not in "01" and token not in names:
+            raise Failure(f"{cell}: cannot model function '{function}'")
+        if (operand or token in "~(") and (previous == ")" or previous is not None and
+                                            re.fullmatch(r"\w+", previous)):
+            raise Failure(f"{cell}: implied AND in '{function}' is not modelled")
+        previous = token
+    return " ".join(tokens).replace("~ ", "~").replace("( ", "(").replace(" )", ")")
+
+
+def liberty_cell_models(netlists, target):
+    """Zero-delay models of the cells that the netlists use, written from the TT Liberty functions.
+
+    Verilator builds and runs these many times faster than the kit's Verilog,
+    whose primitives and flop delays force event-driven timing. Flops are
+    always blocks on their clock, and the clock gate is its latch and AND.
+    """
+    used = set()
+    for netlist in netlists:
+        used |= set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", Path(netlist).read_text(), re.M))
+    libraries = sorted((flow_home() / "platforms/asap7/lib/NLDM").glob("asap7sc7p5t_*_RVT_TT_nldm_*.lib*"))
+    libraries = [path for path in libraries if "SRAM" not in path.name and "FAKE" not in path.name]
+    if len(libraries) < 5:
+        raise Failure("ASAP7 TT Liberty files not found")
+    cells = read_liberty_cells(libraries)
+    lines = ["// Zero-delay cell models from the ASAP7 TT Liberty functions, written by scripts/signoff_common.py", ""]
+    for master in sorted(used):
+        cell = cells.get(re.sub(r"_(L|SL)$", "_R", master))
+        if cell is None:
+            raise Failure(f"no Liberty cell for {master}")
+        inputs = [name for name, pin in cell["pins"].items() if pin.get("direction") == "input"]
+        outputs = [name for name, pin in cell["pins"].items() if pin.get("direction") == "output"]
+        lines.append(f"module {master} ({', '.join(outputs + inputs)});")
+        lines += [f"  input {name};" for name in inputs] + [f"  output {name};" for name in outputs]
+        names = set(inputs)
+        if cell["ff"]:
+            flop = cell["ff"]
+            state, inverse = flop["state"]
+            clock = flop.get("clocked_on", "")
+            edge = {"CLK": "posedge CLK", "!CLK": "negedge CLK"}.get(clock.replace(" ", ""))
+            if edge is None or "next_state" not in flop:
+                raise Failure(f"{master}: unmodelled flop clocked on '{clock}'")
+            lines += [f"  reg {state};",
+                      f"  always @({edge}) {state} <= {verilog_expression(flop['next_state'], names, master)};",
+                      f"  wire {inverse} = ~{state};"]
+            names |= {state, inverse}
+        elif cell["gate"]:
+            table = re.sub(r"[\s\\]+", " ", cell["table"])
+            if cell["gate"] != "latch_posedge_precontrol" or \
+                    "L L L : - : L , L L H : - : H , L H L : - : H , L H H : - : H , H - - : - : N" not in table:
+                raise Failure(f"{master}: unmodelled clock gate {cell['gate']}")
+            lines += ["  reg IQ;", "  always @(CLK or ENA or SE) if (!CLK) IQ = ENA | SE;", "  assign GCLK = CLK & IQ;"]
+            outputs = [name for name in outputs if name != "GCLK"]
+        for name in outputs:
+            function = cell["pins"][name].get("function")
+            if function is None:
+                raise Failure(f"{master}: output {name} has no function")
+            lines.append(f"  assign {name} = {verilog_expression(function, names, master)};")
+        lines += ["endmodule", ""]
+    target = Path(target)
+    target.parent.mkdir(parents=True, exist_ok=True)
+    partial = target.with_name(f"{target.name}.{os.getpid()}")
+    partial.write_text("\n".join(lines))
+    os.replace(partial, target)
+    return target
 
 
 def macro_models():

@@ -8,14 +8,15 @@
 #   FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_SDC_DIR
 cd "$(dirname "$0")/.." || exit 1
 
-work=${FLAT_WORK:-build/work_v/flat_timing}
+build=${OWN_BUILD:-build}
+work=${FLAT_WORK:-${OWN_WORK:-build/work_v}/flat_timing}
 
 layout_of() {
-    local level=$1 signoff=build/signoff/$1
+    local level=$1 signoff=$build/signoff/$1
     if [ -s "$signoff/layout/final.v" ] && [ -s "$signoff/parasitics/SS.spef" ]; then
         echo "$signoff/layout/final.v $signoff/parasitics/%CORNER%.spef"
     else
-        echo "build/$level/final.v build/$level/final.spef"
+        echo "$build/$level/final.v $build/$level/final.spef"
     fi
 }
 read -r default_top_netlist default_top_spef <<< "$(layout_of kindia_rtx)"
@@ -106,11 +107,18 @@ for run in $runs; do
     if [ "$missing" -gt 0 ]; then
         failures+=("$mode $corner: $missing SPEF names not found in the netlists")
     fi
+    # Drivers without a load are listed, loaded ones without parasitics fail
+    if [ "$(grep -c "^flat_unloaded: $mode $corner " "$log")" -ne 4 ]; then
+        failures+=("$mode $corner: no list of drivers without a load in $log")
+    elif [ "$run" = "${runs%% *}" ]; then
+        sed -n "s/^flat_unloaded: $mode $corner \([a-z_]*\) \([0-9]*\) *\(.*\)$/flat_timing: no load, \1: \2 drivers \3/p" "$log"
+    fi
     unannotated=$(sed -n "s/^flat_result: $mode $corner unannotated \([0-9]*\)$/\1/p" "$log")
     if [ -z "$unannotated" ]; then
         failures+=("$mode $corner: no annotation count in $log")
     elif [ "$unannotated" -gt 0 ]; then
-        failures+=("$mode $corner: $unannotated drivers without full parasitics")
+        grep -m5 -E "^flat_(unannotated|partial): " "$log"
+        failures+=("$mode $corner: $unannotated loaded drivers without full parasitics")
     fi
     for check in ${checks//,/ }; do
         name=$([ "$check" = max ] && echo setup || echo hold)

@@ -45,45 +45,77 @@ foreach instance $slice_copies {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_DIR)/$top.$mode.sdc
 
-# Every driver must have its wires from the SPEF files. Drivers of nothing
-# have none: the descriptor bits that the block ignores, and unused SRAM outputs.
-proc drives_nothing {name} {
-  if {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet $name]
-    return [expr {[llength [get_pins -quiet -of_objects $net]] == 0}]
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
+# Drivers without parasitics
+# A driver that no pin loads has no wire in the SPEF, and its missing
+# parasitics time nothing: clock-tree dummy loads, unused SRAM read bits and
+# the reserved top inputs. We list those by kind and fail only on a driver
+# whose net has a load. Names are looked up exactly, since bus bits would
+# read as wildcards in get_pins.
+proc load_count {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
     error "annotation report names $name, which is neither port nor pin"
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    return 1
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
+    set net [sta::find_net $name]
   }
-  set loads [expr {[llength [get_pins -quiet -of_objects $net]] - 1}]
-  return [expr {$loads == 0 && [get_ports -quiet [get_full_name $net]] eq ""}]
+  if {$net eq "NULL" || $net eq ""} {
+    return 0
+  }
+  return [llength [sta::net_load_pins $net]]
+}
+
+proc unloaded_kind {name} {
+  global macro_names
+  set pin [sta::find_pin $name]
+  if {[$pin is_top_level_port]} {
+    return top_input
+  }
+  set instance [$pin instance]
+  if {[get_property $instance ref_name] in $macro_names} {
+    return sram_output
+  }
+  if {[string match clkload* [get_property $instance name]]} {
+    return clock_dummy_load
+  }
+  return other_cell
 }
 
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers} \
-        $annotation -> listed names partial]} {
+if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers.\n(.*)$} \
+        $annotation -> listed names partial partial_names]} {
+  puts $annotation
   error "unreadable annotation report"
 }
-set unannotated 0
-set unloaded 0
+set loaded {}
+array set unloaded {top_input {} sram_output {} clock_dummy_load {} other_cell {}}
 foreach name [split [string trim $names] "\n"] {
   set name [string trim $name]
-  if {[drives_nothing $name]} {
-    incr unloaded
+  if {$name eq ""} continue
+  if {[load_count $name] > 0} {
+    lappend loaded $name
   } else {
-    incr unannotated
+    lappend unloaded([unloaded_kind $name]) $name
   }
 }
-if {$unannotated + $unloaded != $listed} {
-  error "annotation report lists [expr {$unannotated + $unloaded}] of $listed unannotated drivers"
+set counted [llength $loaded]
+foreach kind [array names unloaded] {
+  incr counted [llength $unloaded($kind)]
 }
-puts "flat: $unloaded unannotated drivers without loads"
+if {$counted != $listed} {
+  error "annotation report lists $listed unannotated drivers, $counted classified"
+}
+foreach kind {clock_dummy_load sram_output top_input other_cell} {
+  puts [format "flat_unloaded: %s %s %s %d %s" $mode $corner $kind [llength $unloaded($kind)] \
+          [join [lrange $unloaded($kind) 0 2] " "]]
+}
+foreach name $loaded {
+  puts "flat_unannotated: $mode $corner $name"
+}
+foreach name [lrange [split [string trim $partial_names] "\n"] 0 $partial-1] {
+  puts "flat_partial: $mode $corner [string trim $name]"
+}
 
 foreach check $::env(CHECKS) {
   set name [expr {$check eq "max" ? "setup" : "hold"}]
@@ -95,4 +127,4 @@ foreach check $::env(CHECKS) {
   }
   puts [format "flat_result: %s %s %s wns %.1f tns %.1f" $mode $corner $name $worst $total]
 }
-puts [format "flat_result: %s %s unannotated %d" $mode $corner [expr {$unannotated + $partial}]]
+puts [format "flat_result: %s %s unannotated %d" $mode $corner [expr {[llength $loaded] + $partial}]]

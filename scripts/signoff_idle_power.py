@@ -9,8 +9,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from signoff_common import (Failure, SLICE, TOP, WORK, cell_models, final_layout, macro_models, need,
-                            read_netlist, run, run_check)
+from signoff_common import (Failure, SLICE, TOP, WORK, final_layout, liberty_cell_models, macro_models,
+                            need, read_netlist, run, run_check)
 
 # The specification's limit on idle standard-cell power, in percent of full load
 LIMIT_PCT = 15.0
@@ -22,6 +22,7 @@ WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "workload": ("workload_star
 MIN_ANNOTATED_PCT = 95.0
 
 BENCH = ["tb/kindia_rtx_tb.sv"]
+THREADS = 4
 
 # Bound into the bench, so that the bench itself stays as it is. It dumps
 # SAIF from the window's start and ends the run at the window's end.
@@ -49,7 +50,8 @@ bind kindia_rtx_tb power_window u_power_window();
 
 
 def sources_stamp(netlists):
-    files = [*netlists, *BENCH, *sorted(Path("tb").glob("*.svh")), *macro_models(), *cell_models()]
+    files = [*netlists, *BENCH, *sorted(Path("tb").glob("*.svh")), *macro_models(), Path(__file__),
+             Path(__file__).with_name("signoff_common.py")]
     stamp = {str(path): [path.stat().st_size, int(path.stat().st_mtime)] for path in map(Path, files)}
     stamp["power_window"] = hashlib.sha1(WINDOW_MODULE.encode()).hexdigest()
     return stamp
@@ -65,10 +67,14 @@ def build(netlists, work, timeout):
     stamp_file.unlink(missing_ok=True)
     work.mkdir(parents=True, exist_ok=True)
     (work / "power_window.sv").write_text(WINDOW_MODULE)
-    sources = [*macro_models(), *cell_models(), *netlists, *BENCH, work / "power_window.sv"]
-    run(["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", "4",
-         "--top-module", "kindia_rtx_tb", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "--Mdir", str(work / "obj"), "-Itb",
-         *map(str, sources)], work / "build.log", timeout)
+
+    # Zero-delay Liberty models: the kit's Verilog, with its primitives and
+    # flop delays, took about 40 minutes to build and ran at 30 ns a second.
+    models = liberty_cell_models(netlists, work / "cells.v")
+    sources = [*macro_models(), models, *netlists, *BENCH, work / "power_window.sv"]
+    run(["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", str(THREADS),
+         "--top-module", "kindia_rtx_tb", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-Wno-UNOPTFLAT",
+         "--Mdir", str(work / "obj"), "-Itb", *map(str, sources)], work / "build.log", timeout)
     stamp_file.write_text(json.dumps(stamp))
     return need(binary)
 

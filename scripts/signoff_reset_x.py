@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from signoff_common import (Failure, LEVELS, SLICE, TOP, WORK, cell_models, layout_netlist,
+from signoff_common import (BUILD, Failure, LEVELS, SLICE, TOP, WORK, cell_models, layout_netlist,
                             macro_models, need, read_netlist, run, run_check)
 
 # Clocks and minimum reset lengths, from Kindia-RTX interface, Resets
@@ -123,8 +123,8 @@ def main():
         if f"{level}:{stage}" in given:
             return need(given[f"{level}:{stage}"])
         if stage == "synth":
-            return need(f"build/{level}/synth.v")
-        database, path = layout_netlist(level, f"build/{level}/final.odb" if stage == "final" else None)
+            return need(BUILD / level / "synth.v")
+        database, path = layout_netlist(level, BUILD / level / "final.odb" if stage == "final" else None)
         print(f"reset_x: {level} {stage} netlist from {database}")
         return path
 

@@ -2,12 +2,12 @@
 # Scan shift through every chain of each level's layout netlist
 import argparse
 import random
-from concurrent.futures import ThreadPoolExecutor
 import sys
+import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from signoff_common import (Failure, LEVELS, SLICE, TOP, WORK, cell_models, layout_netlist,
+from signoff_common import (BUILD, Failure, LEVELS, SLICE, TOP, WORK, layout_netlist, liberty_cell_models,
                             macro_models, need, read_netlist, run, run_check)
 
 PERIOD_NS = 10
@@ -228,11 +228,12 @@ def testbench(level, module, cycles, vectors, results):
     return "\n".join(lines)
 
 
-def simulate(level, module, netlists, expected, seed, timeout, work):
+def simulate(level, module, netlists, expected, seed, timeout, work, threads):
     work = work / level / "scan_shift"
     work.mkdir(parents=True, exist_ok=True)
     inputs = patterns(expected, seed)
     cycles = max(length + len(inputs[port]) for port, (_, length, _) in expected.items())
+    print(f"scan_shift: {level}: {cycles} shift cycles")
     width = module.ports["scan_in"][1]
     vector_rows = []
     for cycle in range(cycles):
@@ -246,10 +247,15 @@ def simulate(level, module, netlists, expected, seed, timeout, work):
     results.unlink(missing_ok=True)
     (work / "tb.v").write_text(testbench(level, module, cycles, work / "vectors.txt", results))
 
-    sources = [work / "tb.v", *netlists, *macro_models(), *cell_models()]
-    run(["iverilog", "-g2005", "-o", str(work / "sim.vvp"), "-s", "scan_shift_tb", *map(str, sources)],
-        work / "compile.log", timeout)
-    log = run(["vvp", "-n", str(work / "sim.vvp")], work / "sim.log", timeout)
+    # Verilator on zero-delay Liberty models. Icarus on the kit's models took
+    # about a minute for 200 shift cycles of the top, where every flop toggles.
+    models = liberty_cell_models(netlists, work / "cells.v")
+    sources = [work / "tb.v", *netlists, *macro_models(), models]
+    run(["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "scan_shift_tb",
+         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "--x-assign", "unique", "--x-initial", "unique",
+         "--Mdir", str(work / "obj"), "-o", "sim", *map(str, sources)], work / "build.log", timeout)
+    log = run([str(work / "obj" / "sim"), f"+verilator+seed+{seed}", "+verilator+rand+reset+2"],
+              work / "sim.log", timeout)
     if "scan_shift_tb: done" not in log:
         raise Failure(f"{level}: the shift simulation did not finish (log {work / 'sim.log'})")
     rows = need(results).read_text().split()
@@ -276,7 +282,7 @@ def main():
                         help="a netlist in place of the one written from the level's database")
     parser.add_argument("--chains", action="append", default=[], metavar="LEVEL=FILE")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--threads", type=int, default=4, help="for each Verilator build")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--work", default=str(WORK), help="folder for the simulations")
     arguments = parser.parse_args()
@@ -291,7 +297,7 @@ def main():
             else:
                 database, sources[level] = layout_netlist(level)
                 print(f"scan_shift: {level} netlist from {database}")
-        chains = {level: read_chain_list(chain_files.get(level, f"build/{level}/scan_chains.txt"))
+        chains = {level: read_chain_list(chain_files.get(level, BUILD / level / "scan_chains.txt"))
                   for level in sources}
         modules = {level: read_netlist(path) for level, path in sources.items()}
         simulations = []
@@ -302,12 +308,12 @@ def main():
             expected = check_structure(level, module, chains[level], chains.get(SLICE, {}))
             netlists = [sources[level]] + ([sources[SLICE]] if level == TOP else [])
             simulations.append((level, module, netlists, expected, arguments.seed, arguments.timeout,
-                                Path(arguments.work)))
+                                Path(arguments.work), arguments.threads))
 
-        # One simulator process per level, side by side
-        with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            for result in [pool.submit(simulate, *simulation) for simulation in simulations]:
-                result.result()
+        for simulation in simulations:
+            start = time.time()
+            simulate(*simulation)
+            print(f"scan_shift: {simulation[0]} built and simulated in {time.time() - start:.0f} s")
         return f"{sum(len(c) for level, c in chains.items() if level in arguments.levels)} chains on " \
                + ", ".join(f"{level} ({sources[level]})" for level in arguments.levels)
 

@@ -2,7 +2,7 @@
 # Every own sign-off check must fail on each of these inputs, for the reason given
 cd "$(dirname "$0")/../../.." || exit 1
 cases=tests/cases/own_checks
-work=build/work_v/cases
+work=${OWN_WORK:-build/work_v}/cases
 missing=$cases/no_such_file
 mkdir -p $work
 failed=0
@@ -25,7 +25,7 @@ expect() {
 
 # Scan shift
 scan="python3 scripts/signoff_scan_shift.py --levels rtx_slice --work $work"
-expect scan/lost-bit "pattern bit 0 came out as x" \
+expect scan/lost-bit "pattern bit 0 came out as 0" \
     $scan --netlist rtx_slice=$cases/scan_slice.v --chains rtx_slice=$cases/scan_chains.txt
 expect scan/order "first difference at position 1" \
     $scan --netlist rtx_slice=$cases/scan_slice.v --chains rtx_slice=$cases/scan_chains_swapped.txt
@@ -55,6 +55,10 @@ flat() {
 }
 expect flat/slack "func SS setup WNS -" flat
 expect flat/missing-file "missing input $missing" flat $missing
+expect flat/loaded-without-wire "loaded drivers without full parasitics" \
+    env FLAT_WORK=$work/flat_wire FLAT_SDC_DIR=$cases/flat_wire_sdc FLAT_TOP_NETLIST=$cases/flat_wire_top.v \
+    FLAT_SLICE_NETLIST=$cases/flat_wire_slice.v FLAT_TOP_SPEF=$cases/kindia_rtx.spef \
+    FLAT_SLICE_SPEF=$cases/rtx_slice_no_wire.spef scripts/signoff_flat_timing.sh
 
 # SLVT share
 expect slvt/share "is 70.6%, limit 28%" \
