@@ -136,7 +136,7 @@ build/%/scan.odb: build/%/scan.stamp
 
 # Clock trees and repair with propagated clocks
 build/%/cts.stamp: build/%/scan.odb FORCE
-	$(call stamp,$@,$< flow/cts.tcl flow/$*/settings.tcl $(PLATFORM_FILES) $(SDC_DIR)/$*.func.sdc $(timing_views_$*))
+	$(call stamp,$@,$< flow/cts.tcl flow/clock_eco.tcl flow/$*/settings.tcl $(PLATFORM_FILES) $(SDC_DIR)/$*.func.sdc $(timing_views_$*))
 
 build/%/cts.odb: build/%/cts.stamp
 	$(call run,$*,cts,build/$*/scan.odb,$(REPAIR_CORNERS) $(OPENROAD) flow/cts.tcl)
@@ -179,7 +179,9 @@ build/%/eco2.odb: build/%/eco2.stamp
 # fills its routed database as it stands: its ECO's clock edits left 66 router
 # markers in the first round and stopped the router (DRT-0206) in the second
 # (top route 1), while the routed database has none and meets setup and hold.
-fill_input_rtx_slice := build/rtx_slice/eco2.odb
+# The slice does the same since slice route 3, whose ECO stopped on a pin
+# without an access point (DRT-1231) on a net that it had not touched.
+fill_input_rtx_slice := build/rtx_slice/route.odb
 fill_input_kindia_rtx := build/kindia_rtx/route.odb
 
 .SECONDEXPANSION:
@@ -245,3 +247,5 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
+
+include handoff.mk

@@ -12,16 +12,25 @@
 set clock_slew_target 52
 set port_arrival_target 56
 
-# Latency midway between early and late, as sign-off takes it. Timing
-# properties come in the Liberty's unit, ps.
+# Latency without the late derate, as sign-off takes it at one corner. The
+# early arrival can't stand in: with the slow and fast corners loaded together
+# it is the fast corner's. Timing properties come in the Liberty's unit, ps.
+set clock_late_derate 1.05
 proc clock_pin_arrival {pin} {
-  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  return [expr {[get_property $pin arrival_max_rise] / $::clock_late_derate}]
+}
+
+# A hardened block's clock pin stands for registers a whole tree further on,
+# so blocks count neither in the mean nor as port registers
+proc is_hardened {inst} {
+  return [expr {[[$inst getMaster] getName] in $::hardened_blocks}]
 }
 
 proc mean_clock_arrival {clock} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[is_hardened [[sta::sta_to_db_pin $pin] getInst]]} continue
     set sum [expr {$sum + [clock_pin_arrival $pin]}]
     incr count
   }
@@ -35,7 +44,10 @@ proc port_registers {clock} {
   set block [ord::get_db_block]
   set registers {}
   foreach cell [all_registers -clock [get_clocks $clock] -cells] {
-    dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+    set inst [sta::sta_to_db_inst $cell]
+    if {![is_hardened $inst]} {
+      dict set registers [$inst getName] 1
+    }
   }
   set all_registers {}
   foreach cell [all_registers -cells] {

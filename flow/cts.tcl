@@ -186,11 +186,26 @@ foreach clock $block_clock_pins {
     $clock $theirs [block_pin_arrival $clock] $block_latency $ours $index]
 }
 
+# Slow clock pins and port registers outside the window are mended before
+# any repair, while the port paths have slack to give
+set tree_stage_mending [expr {![info exists tree_stage_mending] || $tree_stage_mending}]
+if {$tree_stage_mending} {
+  estimate_parasitics -placement
+  source flow/clock_eco.tcl
+  size_up_clock_drivers $clock_slew_target
+  foreach clock [all_clocks] {
+    balance_port_registers [get_name $clock] $port_arrival_target
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_min_period
 
+if {$tree_stage_mending} {
+  repair_design {*}$design_repair
+}
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement

@@ -13,7 +13,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 
 # Repair with global-route parasitics; moved cells are routed again
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$design_repair
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 global_route -start_incremental

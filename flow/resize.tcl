@@ -7,7 +7,7 @@ estimate_parasitics -placement
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
 buffer_ports -inputs -outputs
-repair_design
+repair_design {*}$design_repair
 set_case_analysis 0 $test_ports
 
 # Buffering is left out: on the slice it strung 21 buffers in series on one

@@ -27,15 +27,6 @@ foreach inst [$block getInsts] {
 }
 puts "pdn: [llength $channels] macro channels"
 
-# The channel buses keep M5: pdngen cuts its straps at these obstructions, which
-# go again once the grid is built.
-set m5 [[ord::get_db_tech] findLayer M5]
-set blockages {}
-foreach channel $channels {
-  lassign $channel x0 y0 x1 y1
-  lappend blockages [odb::dbObstruction_create $block $m5 $x0 $y0 $x1 $y1]
-}
-
 # Channel rows are closed in by macros on both sides, so they get an M3 pair down
 # the middle. Channels repeat at the pitch of a macro pair, and so do these straps.
 set m3_width 0.09
@@ -63,8 +54,29 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-foreach blockage $blockages {
-  odb::dbObstruction_destroy $blockage
+# Supply pins in pieces of one M6 pitch. The top's grid analysis feeds a block's
+# current into the middle of each pin shape, so a pin the width of the slice
+# put all of it on the slice's centre line.
+set tech [ord::get_db_tech]
+set piece [expr {round($m6_pitch * $dbu)}]
+foreach rail {VDD VSS} {
+  foreach port [[$block findNet $rail] getBTerms] {
+    foreach pin [$port getBPins] {
+      set boxes {}
+      foreach box [$pin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $pin
+      set pin [odb::dbBPin_create $port]
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        for {set x $x0} {$x < $x1} {incr x $piece} {
+          odb::dbBox_create $pin $layer $x $y0 [expr {min($x + $piece, $x1)}] $y1
+        }
+      }
+      $pin setPlacementStatus FIRM
+    }
+  }
 }
 
 source flow/check_grid.tcl

@@ -30,6 +30,7 @@ set m6_pitch 10.8
 # Placement
 set place_density 0.62
 set setup_margin 10
+set design_repair {}
 
 # Scan: one chain per clock, clock, scan_in and scan_out
 set scan_chains {
