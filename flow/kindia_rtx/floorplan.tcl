@@ -102,11 +102,12 @@ proc ports_matching {args} {
   return [lsort -dictionary -unique $names]
 }
 proc place_pin_group {names x y} {
-  global pin_layers pin_pitch
+  global pin_layers pin_pitch pin_heights
   set index 0
   foreach name $names {
     set layer [lindex $pin_layers [expr {$index % 2}]]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.064 0.192} \
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list 0.064 [dict get $pin_heights $layer]] \
       -force_to_die_boundary
     set x [expr {$x + $pin_pitch}]
     incr index

@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps: a checkerboard at bump_pitch centred on the die, VDD where the row and
 # column numbers add up to an even number. M9 runs a VDD and VSS pair under each
-# column and M8 under each row.
+# column and M8 under each row, and another pair halfway between.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [expr {[$die dx] / double($dbu)}]
@@ -28,8 +28,11 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 close $bumps
+# A second pair halfway between the bumps' pairs halves the distance that the
+# current runs on M7, whose straps share the layer with signal routing
 set strap_width 1.6
 set strap_spacing 2.0
+set strap_pitch [expr {$bump_pitch / 2}]
 set pair_offset [expr {-$strap_width - $strap_spacing / 2}]
 set m9_offset [expr {$first_x - [$core xMin] / double($dbu) + $pair_offset}]
 set m8_offset [expr {$first_y - [$core yMin] / double($dbu) + $pair_offset}]
@@ -40,8 +43,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch $m7_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -14,6 +14,9 @@ set macro_halo 2.0
 set table_gap 2.16
 set pin_pitch 0.16
 set pin_layers {M5 M7}
+# The deck flags an M7 shape shorter than 0.641 um by the width of its ends
+# (M7.W.3), so M7 pins are longer than that
+set pin_heights {M5 0.192 M7 0.704}
 
 # Tap cells
 set tap_distance 25
@@ -28,6 +31,10 @@ set bump_pitch 50.0
 # Placement
 set place_density 0.55
 set setup_margin 10
+# The feedback broadcast runs 195 um from the south pins to all four slices and
+# read 453 ps of slew at SS once extracted, so repair keeps 20% of the slew
+# limit in hand for the extraction.
+set design_repair {-slew_margin 20}
 
 # Scan: the top's own chains by clock, then each slice's chains by instance,
 # chain, scan_in and scan_out
@@ -56,11 +63,16 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 25
 # Hold read 37 ps worse on the extracted routes than at global route in a
-# route trial (the spine's long clock branches), so the tree and global-route
-# stages repair hold with that much in hand.
-set hold_margin 30
+# route trial (the spine's long clock branches), and top route 1 kept 19.1 ps
+# of its 30 at sign-off. At 30 ps the tree stage's hold repair found about
+# 7,000 endpoints inside the margin and stopped at its buffer limit
+# (RSZ-0060, top route 2), so the margin is 15 ps.
+set hold_margin 15
 set block_clock_pins {core_clk ring_clk}
 set clock_delay_step 20
+# The tree stage's clock mending is left to the slice until it has been
+# through a top run that gets past hold repair
+set tree_stage_mending 0
 
 # Routing
 set routing_layers {M1 M7}
