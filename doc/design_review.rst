@@ -291,3 +291,76 @@ no part in the change worked cases through it in the same way.
      - ``test=incast``, ``test=ring``
      - documented
 
+
+Review of the work-conserving arbiter trial
+-------------------------------------------
+
+As a third attempt at the peak-load rate we replaced the path table's
+round-robin arbiter with an oldest-head-first arbiter that grants any head
+whose bank is free, and let a cache fill wait up to four cycles for a free
+bank. The changed specification sections went to one reviewer who had only
+the requirements and the specification. The trial raised the best seed to
+799.9 Mpps but dropped seed 2 to 779.7, and the review below found two
+serious faults, so the change was not adopted and its rows need no test in
+the adopted design. The RTL, specification and testbench stay as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - status
+   * - B1
+     - Every head on one bank and every sample missing the cache: each
+       sample then costs a forced write-back and a fill reservation, two
+       lost answers in about 12 cycles, and the rate falls to about
+       650 Mpps.
+     - serious
+     - A fill must never take a cycle from a waiting head. After its
+       patience the sample is dropped and counted.
+     - trial not adopted
+   * - B2
+     - Samples at cycles 0, 4, 8 and 12 with every way dirty: the fourth
+       reaches the cache 24 cycles after its transfer, after a descriptor
+       taken 16 cycles after it has read the old row. The stated 22-cycle
+       bound leaves out the skid buffer and uses 6 cycles for steps that
+       cost 8.
+     - serious
+     - Derive the bound edge by edge from the transfer, keep the
+       reservation when a second sample waits, or drop late samples.
+     - trial not adopted
+   * - B3
+     - Two heads new in one cycle (a merged grant answering two slices)
+       give the age matrix contradictory writes: no grant at all
+       (deadlock) or two grants on one bus.
+     - moderate
+     - New heads are younger than every waiting head and ordered by slice
+       number among themselves.
+     - trial not adopted
+   * - B4
+     - A read of a row one cycle after its fill was allocated: nothing says
+       whether the allocated way answers before the fill data lands, so
+       the slice could read the evicted row's scores.
+     - moderate
+     - A way answers lookups only once its fill is in.
+     - trial not adopted
+   * - B5
+     - The changed throughput section kept the figures of the old arbiter.
+     - moderate
+     - Figures come from runs of the change.
+     - trial not adopted
+   * - B6
+     - The reason given for four cycles between selections contradicts the
+       count table's forwarding.
+     - minor
+     - Give the real reason.
+     - trial not adopted
+   * - B7
+     - The score cache section says a hit leaves the bank free, while the
+       arbiter counts a hit as a use of its bank.
+     - minor
+     - Reword the section.
+     - trial not adopted

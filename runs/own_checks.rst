@@ -1,3 +1,38 @@
+Own checks at 284b93c
+=====================
+
+The same layouts (slice route 2, top route 1), with the checks of commit
+284b93c. Only the three checks below were run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - verdict
+   * - scan shift (Verilator, zero-delay models from the Liberty functions)
+     - all 12 chains: the slice's two alone and the top's ten. Each takes a
+       walking one, a walking zero and random bits longer than the chain,
+       and every bit came out where expected (5,340 bits through 5,290
+       flops on each slice copy's core chain). 3 min 53 s for both levels.
+     - pass
+   * - four-state reset, top final netlist (Icarus)
+     - 5 control outputs, all unknown at the start and none unknown after
+       reset. 36 s.
+     - pass
+   * - flat timing
+     - func SS setup -5.5 ps (TNS -25.4 ps), hold +29.0 ps at SS and
+       +10.2 ps at FF, shift setup +1038.9 ps. The 1,834 drivers without
+       parasitics all have no load: 1,669 clock-tree dummy loads, 64 unused
+       SRAM read bits, 101 reserved top inputs, 0 others. No loaded driver
+       lacks parasitics.
+     - fail (the slice's setup miss)
+
+The scan check is two-state now, so a broken link shows as a wrong 0 or 1
+rather than an X; the walking and random patterns catch both. Idle power
+and the IR map were not run. Every bad case of ``tests/cases/own_checks``
+was caught, including the new loaded net without parasitics.
+
 Own checks at 6de36d6
 =====================
 

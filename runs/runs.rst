@@ -108,3 +108,25 @@ unless the row says global route.
      - 0 router markers; signoff drc fails M7.W.3 (434)
      - 3,791 um2 cells, 27,811 cells
      - top_route_1.rst
+   * - slice route 3
+     - 9f7370d
+     - rtx_slice
+     - GDS from the routed database (ECO stopped), whole sign-off run
+     - -2.1 (sign-off)
+     - -2.1 (sign-off)
+     - -1.1 at FF (sign-off)
+     - 0 (global route)
+     - 0 (sign-off routing); drc passes
+     - 5,502 um2 cells, 39,993 cells
+     - route_3.rst
+   * - top route 2
+     - 9f7370d
+     - kindia_rtx
+     - clock tree, failed twice (RSZ-0060)
+     -
+     -
+     - -104 before repair, 6,799 endpoints
+     -
+     -
+     -
+     - route_3.rst

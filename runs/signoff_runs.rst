@@ -1,3 +1,49 @@
+Sign-off run of slice route 3
+=============================
+
+Whole ``signoff run signoff/rtx_slice.toml`` on the layout of slice route 3
+(flow of commit 9f7370d, RTL frozen at 5dc99db), before the new misses were
+on ``signoff/pending``. It was run without ``--record``, so runs/signoff.csv
+still holds the figures of the runs below. Verdict lines:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 29 s
+  PASS  size         2 of 2 items passed, 30 s
+  PASS  structure    6 of 6 items passed, 38 s
+  PASS  grid         7 of 7 items passed, 50 s
+  PASS  design       14 of 14 items passed, 73 s
+  PASS  crossings    6 of 6 items passed, 75 s
+  PASS  bench        16 of 16 items passed, 88 s
+  PASS  equiv        6 of 6 items passed, 90 s
+  PASS  coverage     3 of 3 items passed, 98 s
+  PASS  macros       11 of 11 items passed, 126 s
+  PASS  electrical   13 of 13 items passed, 129 s
+  PASS  parasitics   3 of 3 items passed, 130 s
+  PASS  corners      11 of 11 items passed, 131 s
+  FAIL  slack        31 of 36 items passed, 131 s
+  PASS  lvs          7 of 7 items passed, 188 s
+  PASS  routing      6 of 6 items passed, 316 s
+  FAIL  clocks       13 of 17 items passed, 334 s
+  PASS  constrained  19 of 19 items passed, 334 s
+  PASS  exceptions   3 of 3 items passed, 334 s
+  PASS  sdc          21 of 21 items passed, 335 s
+  PASS  gatesim      24 of 24 items passed, 458 s
+  PASS  drc          3 of 3 items passed, 472 s
+  PASS  power        4 of 4 items passed, 519 s
+  PASS  mutants      2 of 2 items passed, 523 s
+  PASS  rtl          6 of 6 items passed, 560 s
+  OPEN  ir           0 of 2 items passed, 584 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF FAIL rtx_slice (not signed off): 26 passed; failed: slack, clocks; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Sign-off runs at 6de36d6
 ========================
 

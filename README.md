@@ -24,11 +24,12 @@ the SDC's uncertainty, on extracted parasitics, as `signoff` reads it.
 
 | target | limit | measured | run and commit | status |
 | --- | --- | --- | --- | --- |
-| slice setup slack | no negative slack | -5.5 ps on one clock-gate enable | signoff, slice route 2, 6de36d6 | open (signoff/pending) |
-| slice hold slack | no negative slack | +4.2 ps | signoff, slice route 2, 6de36d6 | met |
-| slice clocks | slew at TT at most 60 ps, port registers within 62.5 ps of the mean | slew met, port skew 89.4 ps | signoff, slice route 2, 6de36d6 | open (signoff/pending) |
-| slice IR drop at peak load | at most 0.5% (the partition's share) | 4.92% VDD, 4.94% VSS | signoff, slice route 2, 6de36d6 | open (signoff/pending) |
-| slice DRC, LVS, routing | clean | pass | signoff, slice route 2, 6de36d6 | met |
+| slice setup slack | no negative slack | -2.1 ps on one path-selection register | signoff, slice route 3, 9f7370d | open (signoff/pending) |
+| slice hold slack | no negative slack | -1.1 ps at FF on 2 endpoints (no ECO round) | signoff, slice route 3, 9f7370d | open (signoff/pending) |
+| slice clocks | slew at TT at most 60 ps, port registers within 62.5 ps of the mean | slew 64.6 ps on 3 pins, port skew 73.7 ps at SS (TT met) | signoff, slice route 3, 9f7370d | open (signoff/pending) |
+| slice IR drop at peak load | at most 0.5% (the partition's share) | 1.51% VDD, 1.51% VSS | signoff, slice route 3, 9f7370d | open (signoff/pending) |
+| slice DRC, LVS, routing | clean | pass | signoff, slice route 3, 9f7370d | met |
+| slice die area | at most 18,000 um2 | 17,646 um2 | signoff, slice route 3, 9f7370d | met |
 | top setup slack | no negative slack | -5.2 ps on 6 endpoints | signoff, top route 1, 6de36d6 | open (signoff/pending) |
 | top hold slack | no negative slack | +19.1 ps | signoff, top route 1, 6de36d6 | met |
 | top clocks | as the slice | slew 153.2 ps at TT, port skew 63.0 ps | signoff, top route 1, 6de36d6 | open (signoff/pending) |
@@ -49,33 +50,45 @@ the SDC's uncertainty, on extracted parasitics, as `signoff` reads it.
 ## Sign-off status
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each and
-then the project's own checks. The last runs:
+then the project's own checks. The last whole runs:
 
-| level | verdict | commit | failed checks |
+| level | verdict | layout and commit | failed checks |
 | --- | --- | --- | --- |
-| rtx_slice | SIGNOFF OPEN (24 passed) | 6de36d6 | slack, clocks, ir, all on the pending list |
-| kindia_rtx | SIGNOFF OPEN (22 passed) | 6de36d6 | slack, clocks, electrical, ir, drc, levels, goals, all on the pending list |
+| rtx_slice | SIGNOFF FAIL (26 passed) | slice route 3, 9f7370d | slack and clocks (misses now on the pending list), ir open |
+| kindia_rtx | SIGNOFF OPEN (22 passed) | top route 1, 6de36d6 | slack, clocks, electrical, ir, drc, levels, goals, all on the pending list |
 
-`runs/signoff_runs.rst` has each check's verdict line. The own checks are
-listed in `runs/own_checks.rst` with what ran and what did not: SLVT share
-(1.3%) and utilization pass, flat timing shows the slice's -5.5 ps setup
-miss and fails on unannotated drivers that have no load, clock skew fails
-against our own bound of 62.5 ps, the slice's scan shift and four-state
-reset pass, and the top's scan shift, the top's four-state reset, idle power
-and the IR map at 1.25 times peak load have no result yet.
+The top has not been routed on the slice route 3 views: four tree-stage
+runs stopped at the hold-repair buffer limit with its 30 ps margin
+(`runs/route_3.rst`). The top's IR figure of 6.7% per rail comes from the
+top route 1 layout with the bump feed of commit a5c6786. Before that, one
+feed point per bump missed the VSS straps' nodes and VSS read 33.8%.
 
-The open work, in order: the slice's grid through the north macro channels
-and the top's VSS connection to the slices (IR), port-register balancing
-and shorter leaf wires in the clock-tree stage at both levels (clocks), an
-ECO that routes clean at the top (slew, setup), the width of the top's M7
-pins (DRC), and the slice's retire mask search (setup, an RTL change).
+`runs/signoff_runs.rst` has each check's verdict line. The own checks
+(`runs/own_checks.rst` for the earlier runs): SLVT share (1.3%) and
+utilization pass. Flat timing now tells the 1,834 unloaded drivers apart
+from loaded nets without parasitics, and on the slice route 2 and top
+route 1 databases it fails only on the slice's setup miss (-5.5 ps). On
+those databases the top's scan shift passes on all 12 chains (Verilator,
+4 minutes) and the top's four-state reset passes. Clock skew fails against our own bound of
+62.5 ps. Idle power and the IR map at 1.25 times peak load still have no
+result.
+
+The open work, in order: the top's tree-stage hold repair, then the top
+through route on the slice route 3 views; an ECO that routes clean at both
+levels (the slice's stopped on DRT-1231), which the slice's 1 ps hold and
+slew misses wait on; the corner around the slice's replay-queue SRAM (IR
+1.51% against 0.5%); idle power and the IR map; the top's hand-off views.
 
 ## RTL freeze
 
 The RTL is frozen at commit 5dc99db: `rtl/` has not changed since. Later
-RTL changes need a reason from a report, a review or a failing test. Two
-such reasons are already known and listed in `signoff/pending`: the slice's
-one setup miss behind the retire stage's entry mask, and the transmit rate.
+RTL changes need a reason from a report, a review or a failing test. A
+shallower retire-stage mask search (a two-level grouped search, proved
+cycle-identical to the old one with eqy and an SBY miter) is ready for the
+next slice run; slice route 3 no longer has its path as the worst, so it
+is not in `rtl/` yet. A third attempt at the transmit rate, a
+work-conserving arbiter in the spine, was not adopted (`signoff/pending`,
+and the review in `doc/design_review.rst`).
 
 ## Documents
 
@@ -102,6 +115,7 @@ place from `$FLOW_HOME/platforms/asap7`.
 | `make model` | the Murphi models (not in CI) |
 | `make gds` | both levels to GDS, with the slice's views for the top |
 | `make signoff` | `make gds`, then `signoff run` on both levels and `make own-checks` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of both levels into build/handoff (so far built for the slice only) |
 | `make own-checks` | the checks that `signoff` does not make: scan shift through every chain, four-state reset, flat timing, SLVT share, clock-tree slew and skew, utilization, idle power and the IR map at 1.25 times peak load |
 
 `bash .ci/run` installs what CI needs and runs `make ci`.
