@@ -184,3 +184,51 @@ buffers. The margin of 30 ps puts about 7,000 endpoints into repair on
 placement parasitics, so top route 3 repairs hold at the tree and
 global-route stages with 15 ps (its sign-off kept 19.1 ps of the 30 in top
 route 1).
+
+Top route 3
+-----------
+
+With the hold margin at 15 ps the tree stage's hold repair inserted 3,860
+buffers and finished (3,459 endpoints inside the margin). Global route read
++9.2 ps setup and +14.5 ps hold, and detailed routing left 0 markers. The
+top went to fill from its routed database, and a whole ``signoff run``
+followed on the slice route 3 views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top route 1
+     - top route 3
+   * - setup, func SS
+     - -5.2 ps on 6 endpoints
+     - +9.3 ps
+   * - hold
+     - +19.1 ps
+     - +3.2 ps (SS), +4.1 ps (FF)
+   * - data pins over 320 ps
+     - 74, worst 453 ps
+     - 9, worst 372 ps
+   * - clock-pin slew at TT
+     - 153.2 ps on 28 pins
+     - 110.4 ps on 39 pins
+   * - port skew at SS
+     - 63.0 ps
+     - 99.9 ps (2 of 986 registers)
+   * - IR drop, VDD and VSS
+     - 6.67%, 6.71% (bump feed of a5c6786)
+     - 2.27%, 2.13%
+   * - M7.W.3 markers
+     - 434
+     - 0
+   * - cells (without taps and fill)
+     - 27,811
+     - 22,413, of them 4,727 hold buffers
+
+The worst drop is now in the spine's clock buffers, midway between M9
+pairs, not at the slices. The flow's final timing (+14.5 ps setup, +2.6 ps
+hold at FF) and sign-off's (+9.3 ps, +4.1 ps) differ by 5 ps in setup; the
+flow reads one extraction for both corners with both loaded, and sign-off
+extracts each corner and loads one at a time. The two were not compared
+path by path. The record check failed because this run was not made with
+``--record``, so runs/signoff.csv holds top route 1's figures.

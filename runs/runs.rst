@@ -130,3 +130,14 @@ unless the row says global route.
      -
      -
      - route_3.rst
+   * - top route 3
+     - 23a72aa
+     - kindia_rtx
+     - GDS, whole sign-off run
+     - +14.5 (flow), +9.3 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 0 (global route)
+     - 0 router markers; signoff drc passes
+     - 3,404 um2 cells, 22,413 cells
+     - route_3.rst

@@ -1,3 +1,48 @@
+Sign-off run of top route 3
+===========================
+
+Whole ``signoff run signoff/kindia_rtx.toml`` on the layout of top route 3
+(flow of commit 23a72aa, slice route 3 views), before its new misses were
+on ``signoff/pending``. Run without ``--record``. Verdict lines:
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 26 s
+  PASS  size         2 of 2 items passed, 28 s
+  PASS  grid         7 of 7 items passed, 37 s
+  PASS  structure    7 of 7 items passed, 44 s
+  PASS  crossings    7 of 7 items passed, 63 s
+  PASS  equiv        6 of 6 items passed, 77 s
+  PASS  parasitics   3 of 3 items passed, 81 s
+  OPEN  electrical   11 of 13 items passed, 82 s
+  PASS  design       14 of 14 items passed, 84 s
+  FAIL  slack        36 of 37 items passed, 85 s
+  PASS  corners      11 of 11 items passed, 88 s
+  PASS  bench        16 of 16 items passed, 88 s
+  PASS  macros       11 of 11 items passed, 94 s
+  PASS  coverage     3 of 3 items passed, 130 s
+  PASS  rtl          6 of 6 items passed, 158 s
+  PASS  routing      6 of 6 items passed, 174 s
+  PASS  constrained  19 of 19 items passed, 286 s
+  FAIL  clocks       12 of 16 items passed, 286 s
+  PASS  gatesim      24 of 24 items passed, 286 s
+  PASS  exceptions   3 of 3 items passed, 298 s
+  PASS  sdc          21 of 21 items passed, 310 s
+  PASS  power        4 of 4 items passed, 359 s
+  OPEN  ir           0 of 2 items passed, 432 s
+  PASS  lvs          7 of 7 items passed, 454 s
+  PASS  mutants      2 of 2 items passed, 544 s
+  FAIL  drc          3 of 4 items passed, 794 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  OPEN  goals        1 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  FAIL  record       24 of 25 items passed, 0 s
+  SIGNOFF FAIL kindia_rtx (not signed off): 22 passed; failed: drc, slack, clocks, record; open: ir, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
 Sign-off run of slice route 3
 =============================
 

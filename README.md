@@ -30,12 +30,14 @@ the SDC's uncertainty, on extracted parasitics, as `signoff` reads it.
 | slice IR drop at peak load | at most 0.5% (the partition's share) | 1.51% VDD, 1.51% VSS | signoff, slice route 3, 9f7370d | open (signoff/pending) |
 | slice DRC, LVS, routing | clean | pass | signoff, slice route 3, 9f7370d | met |
 | slice die area | at most 18,000 um2 | 17,646 um2 | signoff, slice route 3, 9f7370d | met |
-| top setup slack | no negative slack | -5.2 ps on 6 endpoints | signoff, top route 1, 6de36d6 | open (signoff/pending) |
-| top hold slack | no negative slack | +19.1 ps | signoff, top route 1, 6de36d6 | met |
-| top clocks | as the slice | slew 153.2 ps at TT, port skew 63.0 ps | signoff, top route 1, 6de36d6 | open (signoff/pending) |
-| top IR drop at peak load | at most 1.9% (the top's share) | 6.88% VDD, 33.8% VSS | signoff, top route 1, 6de36d6 | open (signoff/pending) |
-| top DRC | no class beyond a stock block's | 434 markers of M7.W.3 at the M7 pins | signoff, top route 1, 6de36d6 | open (signoff/pending) |
-| power on the peak-load workload | (figure) | slice 30.7 mW, block 136.9 mW | signoff power, 6de36d6 | measured |
+| top setup slack | no negative slack | +9.3 ps | signoff, top route 3, 23a72aa | met |
+| top hold slack | no negative slack | +3.2 ps | signoff, top route 3, 23a72aa | met |
+| top clocks | as the slice | slew 110.4 ps at TT on 39 pins, port skew 99.9 ps at SS on 2 registers | signoff, top route 3, 23a72aa | open (signoff/pending) |
+| top IR drop at peak load | at most 1.9% (the top's share) | 2.27% VDD, 2.13% VSS | signoff, top route 3, 23a72aa | open (signoff/pending) |
+| top DRC, LVS, routing | no class beyond a stock block's | pass | signoff, top route 3, 23a72aa | met |
+| top data slew | at most 320 ps | 372 ps on 9 pins | signoff, top route 3, 23a72aa | open (signoff/pending) |
+| top die area | at most 91,000 um2 | 88,993 um2 | signoff, top route 3, 23a72aa | met |
+| power on the peak-load workload | (figure) | slice 30.7 mW, block 136.7 mW (132.3 mW of it in the slices and path-table SRAMs, whose SRAM figures are estimates) | signoff power, slice route 3 and top route 3 | measured |
 | sustained transmit rate, peak-load workload | at least 800 Mpps | 799.6 Mpps | `test=workload`, d909dec | open (signoff/pending) |
 | descriptor to transmit latency | at most 16 cycles | 14 | `test=latency`, d909dec | met |
 | NACK to replay latency | at most 22 cycles | 17 | `test=latency`, d909dec | met |
@@ -55,13 +57,13 @@ then the project's own checks. The last whole runs:
 | level | verdict | layout and commit | failed checks |
 | --- | --- | --- | --- |
 | rtx_slice | SIGNOFF FAIL (26 passed) | slice route 3, 9f7370d | slack and clocks (misses now on the pending list), ir open |
-| kindia_rtx | SIGNOFF OPEN (22 passed) | top route 1, 6de36d6 | slack, clocks, electrical, ir, drc, levels, goals, all on the pending list |
+| kindia_rtx | SIGNOFF FAIL (22 passed) | top route 3, 23a72aa | slack and drc only on pending rows that no longer fail, clocks and record on new misses (now pending), ir, electrical, levels, goals open |
 
-The top has not been routed on the slice route 3 views: four tree-stage
-runs stopped at the hold-repair buffer limit with its 30 ps margin
-(`runs/route_3.rst`). The top's IR figure of 6.7% per rail comes from the
-top route 1 layout with the bump feed of commit a5c6786. Before that, one
-feed point per bump missed the VSS straps' nodes and VSS read 33.8%.
+Top route 3 ran on the slice route 3 views with a hold margin of 15 ps,
+after four tree-stage runs at 30 ps stopped at the hold-repair buffer
+limit (`runs/route_3.rst`). Its IR drop of 2.27% and 2.13% compares with
+6.7% per rail on the top route 1 layout. Before commit a5c6786 one feed
+point per bump missed the VSS straps' nodes and VSS read 33.8%.
 
 `runs/signoff_runs.rst` has each check's verdict line. The own checks
 (`runs/own_checks.rst` for the earlier runs): SLVT share (1.3%) and
@@ -73,11 +75,12 @@ those databases the top's scan shift passes on all 12 chains (Verilator,
 62.5 ps. Idle power and the IR map at 1.25 times peak load still have no
 result.
 
-The open work, in order: the top's tree-stage hold repair, then the top
-through route on the slice route 3 views; an ECO that routes clean at both
+The open work, in order: the tree-stage clock mending at the top (port
+skew and clock slew); an ECO that routes clean at both
 levels (the slice's stopped on DRT-1231), which the slice's 1 ps hold and
 slew misses wait on; the corner around the slice's replay-queue SRAM (IR
-1.51% against 0.5%); idle power and the IR map; the top's hand-off views.
+1.51% against 0.5%); idle power and the IR map; the spine's grid between the M9 pairs (IR 2.27% against 1.9%); the top's
+hand-off views.
 
 ## RTL freeze
 
