@@ -230,5 +230,7 @@ pairs, not at the slices. The flow's final timing (+14.5 ps setup, +2.6 ps
 hold at FF) and sign-off's (+9.3 ps, +4.1 ps) differ by 5 ps in setup; the
 flow reads one extraction for both corners with both loaded, and sign-off
 extracts each corner and loads one at a time. The two were not compared
-path by path. The record check failed because this run was not made with
-``--record``, so runs/signoff.csv holds top route 1's figures.
+path by path. The record check failed on the cell area because this run was not
+made with ``--record``. ``signoff run --only placement,size --record`` on
+the same layout then wrote the new figures (3,403.5 um2 of cells) to
+runs/signoff.csv.

@@ -9,7 +9,7 @@ kindia_rtx,bench_replay_percent,50.3
 kindia_rtx,bench_tx_mpps,799.6
 kindia_rtx,bench_workload_end_ns,20544.4
 kindia_rtx,bench_workload_start_ns,4614.4
-kindia_rtx,cell_area_um2,3791.24
+kindia_rtx,cell_area_um2,3403.48
 kindia_rtx,core_area_um2,87706.5
 kindia_rtx,die_area_um2,88993.1
 kindia_rtx,excepted_endpoints,1930

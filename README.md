@@ -57,7 +57,7 @@ then the project's own checks. The last whole runs:
 | level | verdict | layout and commit | failed checks |
 | --- | --- | --- | --- |
 | rtx_slice | SIGNOFF FAIL (26 passed) | slice route 3, 9f7370d | slack and clocks (misses now on the pending list), ir open |
-| kindia_rtx | SIGNOFF FAIL (22 passed) | top route 3, 23a72aa | slack and drc only on pending rows that no longer fail, clocks and record on new misses (now pending), ir, electrical, levels, goals open |
+| kindia_rtx | SIGNOFF FAIL (22 passed) | top route 3, 23a72aa | slack and drc only on pending rows that no longer fail, clocks on new misses (now pending), record on the cell area (since recorded), ir, electrical, levels, goals open |
 
 Top route 3 ran on the slice route 3 views with a hold margin of 15 ps,
 after four tree-stage runs at 30 ps stopped at the hold-repair buffer
