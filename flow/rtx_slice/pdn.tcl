@@ -62,10 +62,15 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # macro's edge instead. At 0.12 um these pairs still dropped 3.58 mV, most of it
 # along the M5 from the macro's pins to the M6 pair at the slice's south edge
 # (release run), so they take the width table's 0.312 um.
+# Their vias to the macro's M4 pins keep two cuts: with three or more across
+# the 0.312 um pair, pdngen draws the via's M4 as the whole crossing, 0.096 um
+# tall, which the macro's empty layout leaves standing alone and M4.W.3 (no
+# even multiple of the minimum width) flags, 348 times at the top (route 6).
+# With two cuts the M4 is 0.024 um tall, as it was under the 0.12 um pairs.
 define_pdn_grid -name sram_small -macro -cells {fakeram7_64x28} -voltage_domains CORE \
   -halo {0 0 0 0}
 add_pdn_stripe -grid sram_small -layer M5 -width 0.312 -spacing 0.072 -pitch [expr {$m5_pitch / 5}] -offset 0.3
-add_pdn_connect -grid sram_small -layers {M4 M5}
+add_pdn_connect -grid sram_small -layers {M4 M5} -max_columns 2
 add_pdn_connect -grid sram_small -layers {M5 M6}
 
 pdngen
