@@ -26,7 +26,9 @@ proc is_hardened {inst} {
   return [expr {[[$inst getMaster] getName] in $::hardened_blocks}]
 }
 
-proc mean_clock_arrival {clock} {
+# Named apart from the constraint helper's mean_clock_arrival, which reading
+# the constraints defines again
+proc own_register_mean_arrival {clock} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -37,9 +39,11 @@ proc mean_clock_arrival {clock} {
   return [expr {$sum / $count}]
 }
 
-# Registers that a functional port reaches through buffers and inverters
-# alone, or that reach one so. One search runs forward from every input and
-# one backward from every output.
+# Registers that a functional port reaches, or that reach one, through any
+# logic, as sign-off counts them. One search runs forward from every input and
+# one backward from every output, and stops at registers, macros and blocks.
+# Through buffers and inverters alone it found 227 of the top's 986 (route 6),
+# and tx_sent[6], behind an enable mux, stayed 88 ps early at sign-off.
 proc port_registers {clock} {
   set block [ord::get_db_block]
   set registers {}
@@ -78,7 +82,7 @@ proc port_registers {clock} {
           }
           continue
         }
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {[[$inst getMaster] isBlock]} continue
         foreach other [$inst getITerms] {
           if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
           set next [$other getNet]
@@ -177,6 +181,132 @@ proc split_clock_driver {driver} {
   }
   $copy setLocation $copy_x $copy_y
   $copy setPlacementStatus PLACED
+}
+
+# The tree builder's last-level buffers can stand far from the registers that
+# they drive: in slice route 5 the count holders' leaf buffers stood 60 to 80
+# um from all of their registers, whose clock pins then read 68 ps of slew at
+# TT on 70 um of M2 and M3, and at the top a path-table leaf drove 12 way
+# registers over 89 um. A leaf buffer whose loads' centre lies farther than
+# the reach below moves onto that centre, so that the long wire is its input,
+# which carries one pin. Dummy loads that the builder adds (buffers with no
+# output net) don't count, and move with their buffer: left behind, one
+# stood 45 um from its moved leaf (slice trial).
+if {![info exists leaf_centre_reach]} {
+  set leaf_centre_reach 10
+}
+
+# A leaf buffer's register and clock-gate loads, with the dummy loads apart;
+# empty when a load is another tree buffer or a block
+proc leaf_loads {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set loads {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set load_master [$load getMaster]
+    if {[string match BUF* [$load_master getName]]} {
+      set load_output [$load findITerm Y]
+      if {$load_output eq "NULL" || [$load_output getNet] eq "NULL"} {
+        lappend dummies $load
+        continue
+      }
+      return {}
+    }
+    if {[$load_master isBlock]} {
+      return {}
+    }
+    lappend loads $iterm
+  }
+  return [list $loads $dummies]
+}
+
+proc pin_distance {iterm inst} {
+  lassign [$iterm getAvgXY] found x y
+  lassign [[$inst findITerm Y] getAvgXY] found buffer_x buffer_y
+  return [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+}
+
+# Each register goes to the nearest of its leaf's siblings (leaf buffers on
+# the same input net) where that is nearer by more than the reach, then every
+# leaf moves onto its loads' centre; twice. The builder gave one path-table
+# register 110 um from its leaf's other loads, beside a sibling leaf (top trial).
+proc centre_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::leaf_centre_reach * $dbu}]
+  set siblings [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [string match clkbuf_sram_* [$inst getName]]} continue
+    if {[llength [lindex [leaf_loads $inst] 0]] == 0} continue
+    dict lappend siblings [[[$inst findITerm A] getNet] getName] $inst
+  }
+  set moved 0
+  set moved_length 0.0
+  set reassigned 0
+  for {set round 0} {$round < 2} {incr round} {
+    dict for {input leaves} $siblings {
+      if {[llength $leaves] < 2} continue
+      foreach leaf $leaves {
+        foreach iterm [lindex [leaf_loads $leaf] 0] {
+          set own [pin_distance $iterm $leaf]
+          set best $leaf
+          set best_distance $own
+          foreach other $leaves {
+            set distance [pin_distance $iterm $other]
+            if {$distance < $best_distance} {
+              set best $other
+              set best_distance $distance
+            }
+          }
+          if {$best ne $leaf && $best_distance < $own - $reach
+              && [llength [lindex [leaf_loads $leaf] 0]] > 1} {
+            $iterm disconnect
+            $iterm connect [[$best findITerm Y] getNet]
+            incr reassigned
+          }
+        }
+      }
+    }
+    dict for {input leaves} $siblings {
+      foreach inst $leaves {
+        lassign [leaf_loads $inst] loads dummies
+        if {[llength $loads] == 0} continue
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set centre_x [expr {$sum_x / [llength $loads]}]
+        set centre_y [expr {$sum_y / [llength $loads]}]
+        lassign [[$inst findITerm Y] getAvgXY] found x y
+        set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+        if {$distance <= $reach} continue
+        set master [$inst getMaster]
+        $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        foreach dummy $dummies {
+          $dummy setLocation [expr {$centre_x + [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+          $dummy setPlacementStatus PLACED
+        }
+        incr moved
+        set moved_length [expr {$moved_length + $distance / double($dbu)}]
+      }
+    }
+  }
+  puts [format "clock eco: %d loads moved to a nearer sibling leaf, %d leaf buffer moves onto their loads' centre, %.0f um in all" \
+    $reassigned $moved $moved_length]
 }
 
 # Leaf drivers of slow register clock pins, one size up per round, or split.
@@ -328,7 +458,7 @@ proc balance_port_registers {clock target {branch_allowed 0}} {
     if {$branch_allowed} {
       estimate_parasitics -placement
     }
-    set mean [mean_clock_arrival $clock]
+    set mean [own_register_mean_arrival $clock]
     set changed 0
     foreach name $registers {
       set pin [dict get $clock_pins $name]
@@ -366,7 +496,7 @@ proc balance_port_registers {clock target {branch_allowed 0}} {
     estimate_parasitics -placement
   }
   set worst 0.0
-  set mean [mean_clock_arrival $clock]
+  set mean [own_register_mean_arrival $clock]
   foreach name $registers {
     set worst [expr {max($worst, abs([clock_pin_arrival [dict get $clock_pins $name]] - $mean))}]
   }

@@ -30,6 +30,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets -apply_ndr none
 
+# Leaf buffers onto their registers, before the SRAMs pick their nearest leaf
+source flow/clock_eco.tcl
+centre_leaf_buffers
+
 # Each SRAM clock pin gets a buffer of its own beside it, fed from the net
 # above the nearest register leaf of its own clock (gated the same way), so
 # that the macro is clocked with the registers that talk to it. Where that
@@ -191,7 +195,6 @@ foreach clock $block_clock_pins {
 set tree_stage_mending [expr {![info exists tree_stage_mending] || $tree_stage_mending}]
 if {$tree_stage_mending} {
   estimate_parasitics -placement
-  source flow/clock_eco.tcl
   size_up_clock_drivers $clock_slew_target
   estimate_parasitics -placement
   foreach clock [all_clocks] {
