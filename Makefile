@@ -176,14 +176,16 @@ build/%/eco2.odb: build/%/eco2.stamp
 	$(call run,$*,eco2,build/$*/eco.odb,$(REPAIR_CORNERS) NUM_THREADS=$(ROUTE_THREADS) SPEF_INPUT=build/$*/eco.spef STAGE_OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
 
 # Fill, then the final database, netlist, parasitics and reports. The top
-# takes its first ECO round. In top trial E the second round left 306 ps of
-# clock slew and a 44.7 ps hold miss at the feedback credit registers (the
-# flow's final report; the cause is not traced). The slice takes its ECO
-# too, now that global route keeps more hold margin and the ECO less: at 623
-# new cells, 111 router markers had stayed even when every net was routed
-# again (release run).
+# takes two ECO rounds: the first one's delay buffers at early port registers
+# have no extracted parasitics in its own analysis, and one scan path behind
+# such a buffer read -4.6 ps of hold at sign-off (route 7); the second round,
+# on the extracted first, added 4 hold buffers and read +5.3. (In top trial E
+# a second round had left 306 ps of clock slew, from the clock-driver splits
+# that the ECO no longer makes.) The slice takes one round, now that global
+# route keeps more hold margin and the ECO less: at 623 new cells, 111 router
+# markers had stayed even when every net was routed again (release run).
 fill_input_rtx_slice := build/rtx_slice/eco.odb
-fill_input_kindia_rtx := build/kindia_rtx/eco.odb
+fill_input_kindia_rtx := build/kindia_rtx/eco2.odb
 
 .SECONDEXPANSION:
 build/%/fill.stamp: $$(fill_input_$$*) FORCE
