@@ -53,11 +53,16 @@ global_route -congestion_iterations 50
 global_route -start_incremental
 
 # Clock-pin slew and port-register arrival first, since they move the
-# clock edges that the repairs below work against. Drivers are only sized
-# here: a split's new nets have no extracted parasitics, and the release
-# run's ECO split registers onto a 200 um net that its repairs never saw.
+# clock edges that the repairs below work against. A split's new nets have no
+# extracted parasitics in this round's analysis, and the release run's ECO
+# split registers onto a 200 um net that its repairs never saw. So a round
+# splits leaf drivers only where a level's settings allow it and another
+# round follows (its output is eco.odb and eco_clock_splits is set), which
+# then sees the split nets extracted; otherwise drivers are only sized.
 source flow/clock_eco.tcl
-size_up_clock_drivers $clock_slew_target 0
+set split_allowed [expr {[info exists eco_clock_splits] && $eco_clock_splits
+  && [file tail $::env(STAGE_OUTPUT)] eq "eco.odb"}]
+size_up_clock_drivers $clock_slew_target $split_allowed
 foreach clock [all_clocks] {
   balance_port_registers [get_name $clock] $port_arrival_target
 }

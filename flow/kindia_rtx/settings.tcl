@@ -85,3 +85,7 @@ set routing_adjustment 0.25
 
 # ECO on the routed database
 set eco_hold_margin 2
+# The first of the top's two ECO rounds splits leaf drivers at their largest
+# size whose clock pins stay slow: route 7's top read 58.1 ps at TT against
+# 60 behind one BUFx16f that the ECO could only leave as it was.
+set eco_clock_splits 1
