@@ -129,7 +129,7 @@ Results
      - 40,987
      - 40,926
      - 23,001
-     - 23,313
+     - 23,313 (23,319 with the ECO's split)
 
 Sign-off logs: clocks, slack and electrical pass at both levels (the
 slice's ``--out`` on route 5's placement, the top's after its second ECO

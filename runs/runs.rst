@@ -240,3 +240,25 @@ unless the row says global route.
      - 348 M4.W.3 markers (slice copies)
      - 22,625 cells
      - route_5.rst
+   * - route 7
+     - a8ef993 (tree stage), on route 5's scan database
+     - rtx_slice
+     - GDS from the ECO (15 hold buffers, routed clean), sign-off clocks, slack and electrical
+     - +9.8 (sign-off)
+     - 0
+     - +5.1 at FF (sign-off)
+     - 0 (global route)
+     - 0 router markers; drc not run
+     - 40,926 cells
+     - route_7.rst
+   * - route 7
+     - 9f6c39c (two ECO rounds, the first may split), on route 6's scan database and route 5's slice views
+     - kindia_rtx
+     - GDS from two ECO rounds, sign-off clocks, slack and electrical, flat timing
+     - +16.2 (sign-off)
+     - 0
+     - +5.3 at FF (sign-off); flat +0.2
+     - 0 (global route)
+     - 0 router markers; drc not run
+     - 23,319 cells
+     - route_7.rst
