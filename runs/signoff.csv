@@ -6,6 +6,7 @@ kindia_rtx,bench_latency_desc_cycles,14
 kindia_rtx,bench_latency_nack_cycles,17
 kindia_rtx,bench_random_mpps,750.7
 kindia_rtx,bench_replay_percent,50.3
+kindia_rtx,bench_reset_access_cycles,15
 kindia_rtx,bench_tx_mpps,799.6
 kindia_rtx,bench_workload_end_ns,20544.4
 kindia_rtx,bench_workload_start_ns,4614.4
@@ -29,6 +30,7 @@ rtx_slice,bench_latency_desc_cycles,14
 rtx_slice,bench_latency_nack_cycles,17
 rtx_slice,bench_random_mpps,750.7
 rtx_slice,bench_replay_percent,50.3
+rtx_slice,bench_reset_access_cycles,15
 rtx_slice,bench_tx_mpps,799.6
 rtx_slice,bench_workload_end_ns,20544.4
 rtx_slice,bench_workload_start_ns,4614.4
