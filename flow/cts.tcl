@@ -150,7 +150,20 @@ foreach clock $block_clock_pins {
     set iterm
   }]
   lassign [[lindex $tree_loads 0] getAvgXY] found x y
-  set branch [add_clock_buffer $delay_master clkbuf_blocks_$clock $root [expr {int($x)}] [expr {int($y)}]]
+  # The branch buffer stands at the centre of the block pins that it feeds.
+  # Beside the root it drove 200 um of wire to the south slices, whose pin
+  # buffers then read 435 ps of input slew (closure run).
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach {pin root_net} $block_clocks {
+    if {[[$pin getMTerm] getName] ne $clock} continue
+    lassign [$pin getAvgXY] found pin_x pin_y
+    incr sum_x [expr {int($pin_x)}]
+    incr sum_y [expr {int($pin_y)}]
+    incr count
+  }
+  set branch [add_clock_buffer $delay_master clkbuf_blocks_$clock $root [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   foreach {pin root_net} $block_clocks {
     if {[[$pin getMTerm] getName] ne $clock} continue
     set instance [$pin getInst]

@@ -57,6 +57,30 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 8 -max_columns 8
 
+# The rows beside the path-table SRAMs begin and end in the macros' halo,
+# up to 5.4 um from the nearest M5 strap that their rails meet, and the tree's
+# root buffers land there: two BUFx16f at one row start read 14.4 mV (2.06%)
+# through that much M1 and M2 (closure run). An M3 pair stands at the row
+# ends on each side of the SRAM column, joined to the rails and to M6.
+set tables {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend tables [$inst getBBox]
+  }
+}
+set table_x0 [tcl::mathfunc::min {*}[lmap box $tables {$box xMin}]]
+set table_x1 [tcl::mathfunc::max {*}[lmap box $tables {$box xMax}]]
+set m3_width 0.09
+set m3_spacing 0.054
+set edge_pair [expr {2 * $m3_width + $m3_spacing}]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set left_x [expr {$table_x0 / double($dbu) - $macro_halo - $edge_pair - 0.1}]
+set right_x [expr {$table_x1 / double($dbu) + $macro_halo + 0.1}]
+add_pdn_stripe -grid core -layer M3 -width $m3_width -spacing $m3_spacing \
+  -pitch [expr {$right_x - $left_x}] -offset [expr {$left_x - $core_x0}] -number_of_straps 2
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M6}
+
 define_pdn_grid -name slices -macro -cells rtx_slice -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
