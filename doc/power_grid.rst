@@ -129,6 +129,12 @@ east to west.
      - 0.072
      - 5.4
      - the spine, 9 straps
+   * - M3
+     - 0.09
+     - 0.054
+     - two pairs
+     - the row ends on each side of the path-table SRAM column, the whole
+       spine's height (commit cd53fcd)
    * - M6
      - 0.288
      - 0.096
@@ -150,6 +156,16 @@ east to west.
      - 12.5 (top route 3: 25)
      - the whole die, the block's supply pins
 
+The rows beside the path-table SRAMs begin and end in the macros' halo. The
+M5 strap at x = 169.0 um falls in the halo, short of the rows, so the row
+starts at x = 169.3 um were fed from the strap at x = 174.4 um through 5 um
+of M1 and M2 rail. Two BUFx16f of the ungated clock tree's root stood at
+one of them in the closure run and read the top's worst drop, 14.4 mV
+(2.06%, against the top's 1.9%). Commit cd53fcd adds an M3 pair at the row
+ends on each side of the SRAM column (x = 148.2 and 169.3 um), joined to
+the rails (M2 to M3) and to the M6 straps (M3 to M6), as the slice's channel
+pairs are.
+
 Commit 8f051c0 doubled the M8 and M9 pairs to four a bump pitch and widened
 them towards the deck's 2 um limit. The offsets are taken modulo the pitch,
 so the pairs start at the core's edge and one pair stays under every
@@ -167,6 +183,9 @@ bump. No run has used this grid yet.
    * - M4 to M5 (path-table SRAM stripes)
      - V4, 1 x 2
      - 11.8
+   * - M2 to M3, M3 to M6 (row-end pairs, commit cd53fcd)
+     - as in the slice
+     - as in the slice
    * - M6 to M7 (spine straps and slice pins)
      - V6, 4 x 7 at a cut pitch of 0.078 um
      - 8.2
