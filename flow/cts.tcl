@@ -101,6 +101,41 @@ foreach {pin root} $sram_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# An SRAM far from every register leaf is clocked late by its buffer's long
+# input wire. The slice's count SRAMs stood 55 to 112 um from theirs and read
+# 55 to 67 ps after the registers' mean (closure run, SS), which our skew bound
+# of 62.5 ps does not allow. Such a buffer takes its input from the net one
+# level up, and keeps it there only if that brings the macro nearer the mean.
+set sram_arrival_target 40
+estimate_parasitics -placement
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set macro [$iterm getInst]
+    if {[[$macro getMaster] getName] ni $macro_names} continue
+    set mean [own_register_mean_arrival $clock_name]
+    set late [expr {[clock_pin_arrival $pin] - $mean}]
+    if {$late <= $sram_arrival_target} continue
+    set input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+    set net [$input getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    set moved [expr {[clock_pin_arrival $pin] - [own_register_mean_arrival $clock_name]}]
+    set kept [expr {abs($moved) < abs($late)}]
+    if {!$kept} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+    }
+    puts [format "cts: %s/%s %.1f ps after the mean, %.1f ps with its buffer one level up (%s)" \
+      [$macro getName] [[$iterm getMTerm] getName] $late $moved [expr {$kept ? "kept" : "not kept"}]]
+  }
+}
+
 # Blocks: a buffer beside each clock pin, straight from the clock's root net.
 # The block's registers then see that arrival plus the latency that its views
 # give, and our own tree is held back by delay buffers at its root until its
