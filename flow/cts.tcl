@@ -185,9 +185,11 @@ foreach clock $block_clock_pins {
     set iterm
   }]
   lassign [[lindex $tree_loads 0] getAvgXY] found x y
-  # The branch buffer stands at the centre of the block pins that it feeds.
-  # Beside the root it drove 200 um of wire to the south slices, whose pin
-  # buffers then read 435 ps of input slew (closure run).
+  # The branch runs from beside our tree's root to the centre of the block
+  # pins as a chain of buffers at most a reach apart. One buffer beside the
+  # root drove 200 um of wire to the south slices' pin buffers, which read
+  # 435 ps of input slew (closure run 1); one at the centre took the clock
+  # port's wire 160 um along with it, and read 328 ps itself (closure run 3).
   set sum_x 0
   set sum_y 0
   set count 0
@@ -198,7 +200,16 @@ foreach clock $block_clock_pins {
     incr sum_y [expr {int($pin_y)}]
     incr count
   }
-  set branch [add_clock_buffer $delay_master clkbuf_blocks_$clock $root [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set reach [expr {$clock_branch_reach * [$block getDbUnitsPerMicron]}]
+  set steps [expr {max(1, int(ceil((abs($centre_x - $x) + abs($centre_y - $y)) / double($reach))))}]
+  set branch [add_clock_buffer $delay_master clkbuf_blocks_$clock $root [expr {int($x)}] [expr {int($y)}]]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set branch [add_clock_buffer $delay_master clkbuf_blocks_${clock}_$step $branch \
+      [expr {int($x + ($centre_x - $x) * $step / double($steps))}] \
+      [expr {int($y + ($centre_y - $y) * $step / double($steps))}]]
+  }
   foreach {pin root_net} $block_clocks {
     if {[[$pin getMTerm] getName] ne $clock} continue
     set instance [$pin getInst]
