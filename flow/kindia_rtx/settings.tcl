@@ -85,12 +85,13 @@ set routing_layers {M1 M7}
 set clock_bottom_layer M4
 set routing_adjustment 0.25
 
-# ECO on the routed database. Flat timing, with the slices read in full and
-# the port budgets counted from the mean of every register, read the top's
-# port paths 6 ps worse in hold at FF than the top's sign-off on the slice
-# views (tx_out_ready to tx_sent[0], -0.7 against +5.2, closure run 2), so
-# the top's ECO keeps that much more hold margin than the slice's.
-set eco_hold_margin 8
+# ECO on the routed database. Flat timing, with the slices read in full,
+# reads hold at FF worse than the top's sign-off on the slice views: 6 ps on
+# a port path (tx_out_ready to tx_sent[0], -0.7 against +5.2, closure run 2)
+# and 12 ps on a slice-to-top path (u_slice3 tx_data[3] to a tx_merge entry,
+# -1.3 against at least +11.0, closure run 3). The top's ECO keeps that
+# much more hold margin than the slice's.
+set eco_hold_margin 15
 # The first of the top's two ECO rounds splits leaf drivers at their largest
 # size whose clock pins stay slow: route 7's top read 58.1 ps at TT against
 # 60 behind one BUFx16f that the ECO could only leave as it was.
