@@ -262,3 +262,91 @@ unless the row says global route.
      - 0 router markers; drc not run
      - 23,319 cells
      - route_7.rst
+   * - closure run 1
+     - 9f6c39c, clean clone, ``make NUM_THREADS=8 signoff``
+     - rtx_slice
+     - whole sign-off: SIGNOFF PASS
+     - +8.5 (sign-off)
+     - 0
+     - +4.9 at FF (sign-off)
+     - 0 (global route)
+     - pass
+     - 40,930 cells
+     - closure_run.rst
+   * - closure run 1
+     - 9f6c39c, clean clone
+     - kindia_rtx
+     - whole sign-off: SIGNOFF FAIL (ir 2.06% VDD, data slew 435 ps at the slice clock-pin buffers, record)
+     - +24.6 (sign-off)
+     - 0
+     - +4.8 at FF (sign-off); flat -8.3
+     - 0 (global route)
+     - pass
+     - 23,156 cells
+     - closure_run.rst
+   * - closure run 2
+     - 6ccf6a3, clean clone
+     - rtx_slice
+     - whole sign-off: SIGNOFF PASS (as run 1)
+     - +8.5 (sign-off)
+     - 0
+     - +4.9 at FF (sign-off)
+     - 0 (global route)
+     - pass
+     - 40,930 cells
+     - closure_run.rst
+   * - closure run 2
+     - 6ccf6a3, clean clone
+     - kindia_rtx
+     - whole sign-off: SIGNOFF FAIL (rebuilt, record only)
+     - +28.6 (sign-off)
+     - 0
+     - +5.2 at FF (sign-off); flat -0.7
+     - 0 (global route)
+     - pass
+     - 23,261 cells
+     - closure_run.rst
+   * - slice SRAM clock trial
+     - 83c466a, on closure run 2's scan database, 6 threads
+     - rtx_slice
+     - GDS, sign-off clocks, slack and electrical, own clock skew at SS
+     - +9.0 (sign-off)
+     - 0
+     - +3.7 at FF (sign-off)
+     - 0 (global route)
+     - 0 router markers; drc not run
+     - 587 hold buffers at global route (745)
+     - closure_run.rst
+   * - top skew trials A and B
+     - 83c466a with every register balanced, in the tree stage (A) or the ECO (B)
+     - kindia_rtx
+     - A: tree stage; B: second ECO round, both stopped
+     - A: +3.7 (tree stage)
+     - 0
+     - B: -91.5 after round 1 (extracted)
+     - 0 (global route)
+     - B: 80 router markers left in round 2
+     - A: 2,418 hold buffers (1,356)
+     - closure_run.rst
+   * - closure run 3
+     - 6458e45, clean clone
+     - rtx_slice
+     - whole sign-off: SIGNOFF PASS; own clock skew passes
+     - +9.0 (sign-off)
+     - 0
+     - +3.7 at FF (sign-off)
+     - 0 (global route)
+     - pass
+     - 40,433 cells
+     - closure_run.rst
+   * - closure run 3
+     - 6458e45, clean clone
+     - kindia_rtx
+     - whole sign-off: SIGNOFF FAIL (electrical: 328 ps at the slices' clock branch buffer)
+     - +12.3 (sign-off)
+     - 0
+     - +11.0 at FF (sign-off); flat -1.3
+     - 0 (global route)
+     - pass
+     - 3,626 um2 of cells
+     - closure_run.rst
