@@ -471,7 +471,18 @@ proc balance_port_registers {clock target {branch_allowed 0}} {
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
         set parent [[$driver findITerm A] getNet]
         lassign [$iterm getAvgXY] found x y
-        if {[nearest_pin_distance $parent $x $y] > $::clock_cluster_diameter * [$block getDbUnitsPerMicron]} {
+        # The parent's own driver must be near too: its leaf's input pin is
+        # always near, and three feedback credit registers moved onto a net
+        # whose driver stood 123 um away read 123 ps of clock slew at TT
+        # (closure run 5)
+        set parent_driver [$parent getFirstOutput]
+        set parent_distance 1e12
+        if {$parent_driver ne "NULL"} {
+          lassign [$parent_driver getAvgXY] found parent_x parent_y
+          set parent_distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+        }
+        if {[nearest_pin_distance $parent $x $y] > $::clock_cluster_diameter * [$block getDbUnitsPerMicron]
+            || $parent_distance > $::clock_split_reach * [$block getDbUnitsPerMicron]} {
           set ::branch_register $iterm
           if {$branch_allowed && [branch_from_ancestor $iterm $mean]} {
             incr branched
@@ -502,4 +513,219 @@ proc balance_port_registers {clock target {branch_allowed 0}} {
   }
   puts [format "clock eco: %s, %d port registers, %d moved up, %d branched, %d delay buffers, worst %.1f ps from the mean of %.1f ps" \
     $clock [llength $registers] $moved $branched $delayed $worst $mean]
+}
+
+# Gated branches and leaf clusters, shifted whole onto the registers' mean
+#
+# The tree builder balances the fine clock gates' branches by its own delay
+# model, and on the top's placement they came out up to 60 ps either side of
+# the registers' mean: a path-table request queue's gate hung below 15 of the
+# builder's delay buffers (+60 ps), the way tags' gates below 2 (-58 ps), and
+# the routed tree kept those offsets within 10 ps (closure run 5). Each fine
+# gate's branch, then each leaf buffer's cluster, whose span lies outside the
+# target is moved as a whole, one buffer a round: an early one gets a delay
+# buffer ahead of its clock pin, a late one loses one of those or takes its
+# clock from a buffer of its own further up its chain.
+# Registers keep their leaf, so the leaf nets are routed as before.
+proc clock_sinks_below {net} {
+  set ::clock_gates_below 0
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        if {[string match ICG* $master]} {
+          incr ::clock_gates_below
+        }
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+        continue
+      }
+      lappend sinks [$inst getName]
+    }
+  }
+  return $sinks
+}
+
+proc clock_input_pin {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc clock_output_arrival {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  return [clock_pin_arrival [get_pins [$inst getName]/$output]]
+}
+
+# Earliest and latest arrival of the named registers
+proc clock_group_span {names pins} {
+  set low 1e9
+  set high -1e9
+  foreach name $names {
+    if {![dict exists $pins $name]} continue
+    set arrival [clock_pin_arrival [dict get $pins $name]]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [list $low $high]
+}
+
+set clock_group_buffers 0
+proc add_group_buffer {master input x y} {
+  set block [ord::get_db_block]
+  while {[$block findInst clkbuf_group_$::clock_group_buffers] ne "NULL"} {
+    incr ::clock_group_buffers
+  }
+  set name clkbuf_group_$::clock_group_buffers
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block clknet_group_[string range $name 13 end]]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+proc shift_clock_group {inst names pins mean target} {
+  lassign [clock_group_span $names $pins] low high
+  if {$low > 1e8 || ($high <= $mean + $target && $low >= $mean - $target)} {
+    return 0
+  }
+  set shift [expr {$mean - ($low + $high) / 2.0}]
+  if {abs($shift) < $::clock_delay_step / 2} {
+    return 0
+  }
+  set input [clock_input_pin $inst]
+  set net [$input getNet]
+  set driver [clock_driver $input]
+  set master [[ord::get_db] findMaster $::clock_root_buffer]
+  if {$shift > 0} {
+    # Early: one more delay buffer beside its clock pin
+    lassign [$input getAvgXY] found x y
+    $input disconnect
+    $input connect [add_group_buffer $master $net $x $y]
+    set change "a delay buffer"
+  } elseif {$driver ne "" && [string match clkbuf_group_* [$driver getName]] && [llength [$net getITerms]] == 2} {
+    # Late behind a buffer of our own that feeds only it: that buffer goes
+    set upper [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set change "one delay buffer fewer"
+  } else {
+    # Late: a buffer of its own beside the driver of a net further up this
+    # chain, where that saves at least two buffers. Hung straight on that
+    # net, a dozen gates' pins and wires slowed it by more than they gained
+    # (top trial).
+    set own [clock_output_arrival $driver]
+    set best ""
+    set best_error [expr {abs($shift)}]
+    set upper $input
+    while 1 {
+      set upper_driver [clock_driver $upper]
+      if {$upper_driver eq "" || ![string match BUF* [[$upper_driver getMaster] getName]]} break
+      set upper [$upper_driver findITerm A]
+      set above [clock_driver $upper]
+      if {$above eq ""} break
+      set gain [expr {$own - [clock_output_arrival $above] - $::clock_delay_step}]
+      if {$gain >= 1.5 * $::clock_delay_step && abs($shift + $gain) < $best_error} {
+        set best $above
+        set best_error [expr {abs($shift + $gain)}]
+      }
+    }
+    if {$best eq ""} {
+      return 0
+    }
+    set output [$best findITerm [expr {[string match ICG* [[$best getMaster] getName]] ? "GCLK" : "Y"}]]
+    lassign [$output getAvgXY] found buffer_x buffer_y
+    $input disconnect
+    $input connect [add_group_buffer $master [$output getNet] $buffer_x $buffer_y]
+    set change "a buffer from [[$output getNet] getName]"
+  }
+  puts [format "clock eco: %s, %d registers at %+.1f to %+.1f ps from the mean, %s" \
+    [$inst getName] [llength $names] [expr {$low - $mean}] [expr {$high - $mean}] $change]
+  return 1
+}
+
+proc balance_clock_groups {clock target} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_hardened $inst] || [string match ICG* $master]} continue
+    dict set pins [$inst getName] $pin
+  }
+
+  # Fine gates: clock gates with no other gate below them
+  set gates {}
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output eq "NULL"} continue
+      # The builder's dummy loads and other clocks' registers don't count
+      set registers {}
+      foreach name [clock_sinks_below $output] {
+        if {[dict exists $pins $name]} {
+          lappend registers $name
+        }
+      }
+      if {$::clock_gates_below == 0 && [llength $registers] > 0} {
+        lappend gates $inst $registers
+      }
+    } elseif {[string match BUF* $master]} {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+      set registers {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [[$iterm getInst] getName]
+        if {[dict exists $pins $name]} {
+          lappend registers $name
+        }
+      }
+      if {[llength $registers] > 0} {
+        lappend leaves $inst $registers
+      }
+    }
+  }
+
+  # Gates first, then leaves, one step a round on fresh estimates
+  estimate_parasitics -placement
+  set shifted 0
+  foreach groups [list $gates $leaves] {
+    for {set round 0} {$round < 6} {incr round} {
+      set mean [own_register_mean_arrival $clock]
+      set changed 0
+      foreach {inst names} $groups {
+        incr changed [shift_clock_group $inst $names $pins $mean $target]
+      }
+      estimate_parasitics -placement
+      incr shifted $changed
+      if {$changed == 0} break
+    }
+    set mean [own_register_mean_arrival $clock]
+    set outside 0
+    foreach {inst names} $groups {
+      lassign [clock_group_span $names $pins] low high
+      if {$low < 1e8 && ($high > $mean + $target || $low < $mean - $target)} {
+        incr outside
+      }
+    }
+    puts "clock eco: $clock, [expr {[llength $groups] / 2}] groups, $outside still beyond +-$target ps"
+  }
+  set mean [own_register_mean_arrival $clock]
+  lassign [clock_group_span [dict keys $pins] $pins] low high
+  puts [format "clock eco: %s, %d gated branches and leaf clusters shifted, registers at %+.1f to %+.1f ps from the mean" \
+    $clock $shifted [expr {$low - $mean}] [expr {$high - $mean}]]
 }

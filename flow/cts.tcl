@@ -136,6 +136,14 @@ foreach clock [all_clocks] {
   }
 }
 
+# Fine gates' branches and leaf clusters onto the registers' mean, where a
+# level sets a target
+if {[info exists clock_group_target]} {
+  foreach clock [all_clocks] {
+    balance_clock_groups [get_name $clock] $clock_group_target
+  }
+}
+
 # Blocks: a buffer beside each clock pin, straight from the clock's root net.
 # The block's registers then see that arrival plus the latency that its views
 # give, and our own tree is held back by delay buffers at its root until its
@@ -263,6 +271,15 @@ if {$tree_stage_mending} {
 
 detailed_placement
 estimate_parasitics -placement
+
+# Legalizing the stacked delay buffers moves some branches again
+if {[info exists clock_group_target]} {
+  foreach clock [all_clocks] {
+    balance_clock_groups [get_name $clock] $clock_group_target
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_skew -digits 1
 report_clock_min_period
 

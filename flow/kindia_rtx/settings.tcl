@@ -76,6 +76,9 @@ set hold_margin 15
 set hold_repair {-max_buffer_percent 50}
 set block_clock_pins {core_clk ring_clk}
 set clock_delay_step 20
+# Every fine gate's branch and leaf cluster within this of the registers' mean
+# at placement, leaving the rest of our 62.5 ps skew bound to routing
+set clock_group_target 30
 # Buffers on the slices' clock branch stand at most this far apart (um)
 set clock_branch_reach 60
 set tree_stage_mending 1
