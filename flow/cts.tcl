@@ -226,6 +226,11 @@ foreach clock $block_clock_pins {
       [expr {int($pin_x)}] [expr {int($pin_y)}]]
   }
 
+  # The blocks' branch runs long wires, which read faster once routed than
+  # their placement estimate; a level may set by how much
+  if {![info exists clock_branch_routed_gain]} {
+    set clock_branch_routed_gain 0
+  }
   set file [open $::env(VIEWS)/[lindex $hardened_blocks 0]_ss.latency]
   set block_latency [dict get [read $file] $clock]
   close $file
@@ -236,7 +241,7 @@ foreach clock $block_clock_pins {
   set index 0
   while 1 {
     set ours [mean_register_arrival $clock]
-    set theirs [expr {[block_pin_arrival $clock] + $block_latency}]
+    set theirs [expr {[block_pin_arrival $clock] + $block_latency - $clock_branch_routed_gain}]
     if {abs($ours - $theirs) < $clock_delay_step / 2} break
     set net [add_clock_buffer $delay_master clkbuf_delay_${clock}_$index $root [expr {int($x)}] [expr {int($y)}]]
     if {$ours < $theirs} {

@@ -81,6 +81,11 @@ set clock_delay_step 20
 set clock_group_target 30
 # Buffers on the slices' clock branch stand at most this far apart (um)
 set clock_branch_reach 60
+# The tree stage put the slices' registers 3 ps after ours, and flat timing
+# on the routed layout read them 25 ps before ours: the slices' pins went
+# from 254 ps at the tree stage to 215 once routed, our registers' mean from
+# 656 to 650 (SS, closure run 5). The tree stage allows for that gain (ps).
+set clock_branch_routed_gain 28
 set tree_stage_mending 1
 
 # Routing
