@@ -1,0 +1,310 @@
+Closure runs
+============
+
+Each closure run is one ``make NUM_THREADS=8 signoff`` in a clean clone of
+the repository with an empty build folder: both levels to GDS (detailed
+routing and the ECO at 8 threads), the hand-off views, a whole
+``signoff run`` at each level and the own checks. Between runs the misses
+were read, their causes found on the run's own databases, and the fixes
+tried on trial copies before the next run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - rtx_slice
+     - kindia_rtx
+     - own checks that failed
+   * - 1
+     - 9f6c39c (05:27 to 07:14)
+     - SIGNOFF PASS (29 passed)
+     - SIGNOFF FAIL: ir, electrical, record; open: goals
+     - flat timing, clock skew; utilization, idle power and the IR map not run
+   * - 2
+     - 6ccf6a3 (07:45 to 09:40)
+     - SIGNOFF PASS (29 passed)
+     - SIGNOFF FAIL: rebuilt, record; open: goals
+     - flat timing (-0.7 ps hold at FF), clock skew
+   * - 3
+     - 6458e45 (09:31 to 11:58)
+     - SIGNOFF PASS (29 passed)
+     - SIGNOFF FAIL: electrical (328 ps at one clock buffer input); open: goals
+     - flat timing (-1.3 ps hold at FF), clock skew (top only)
+   * - 4
+     - f7eac62 (in a copy of run 3's build folder)
+     - as run 3 (byte for byte)
+     - placement, routing, power, slack and electrical passed; the whole run was lost with the machine
+     - not run
+   * - 5
+     - 86a1e55 (12:48 to 15:19)
+     - SIGNOFF PASS (29 passed)
+     - SIGNOFF FAIL: clocks (123 ps of clock slew at TT on 3 pins); open: goals
+     - clock skew (top only)
+
+Run 1
+-----
+
+The clone took three commits during the run, each before either
+``signoff run`` began, none of them read by a flow stage: the route 7
+record, ``runs/signoff.csv`` with the bench's reset first-access figure
+(15 cycles at both levels, which the record check lacked), and
+``views/`` with the top's timing models from the run's own
+``make handoff``.
+
+The slice passed. The top failed three checks::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst clkbuf_u_slice3_core_clk/A 0.4348 ns (at most 0.32), clkbuf_u_slice2_core_clk/A 0.4222 ns (at most 0.32)
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 2.059 % (at most 1.9), 14.4 mV at clkbuf_0_core_clk_regs (169.992, 126.63)
+    FAIL  record       24 of 26 items passed
+            fail cell_area_um2: 3608.2, recorded as 3500 (within 70)
+            fail wire_length_um: 2.6254e+05, recorded as 2.6801e+05 (within 5.36e+03)
+
+- Data slew at the slices' clock-pin buffers. The tree stage put the
+  branch buffer that feeds the four slices' clock pins
+  (``clkbuf_blocks_core_clk``) beside the clock root, at (144.3, 240.0) um,
+  and its one net ran about 200 um to the south slices' pin buffers. The
+  buffer now stands at the centre of the pins that it feeds (commit
+  cd53fcd).
+- IR drop. The worst VDD node was the start of the row at x = 169.3 um
+  beside the south path-table SRAM, where two BUFx16f of the ungated
+  tree's root stand. The M5 strap at x = 169.0 um falls in the SRAM's
+  halo, short of the rows, so that row start was fed from the strap at
+  x = 174.4 um through 5 um of M1 and M2 rail. An M3 pair now runs at the
+  row ends on each side of the path-table SRAM column (commit cd53fcd,
+  ``doc/power_grid.rst``).
+- Record: the top's cell area and wire length had moved 3.1% and 2.0%
+  since they were recorded.
+
+Of the own checks, scan shift (12 chains), four-state reset and SLVT share
+(0.8%) passed. Flat timing failed on hold at FF (-8.3 ps, TNS -177 ps),
+on paths from the top into ``u_slice3``, whose clock came late through the
+slow branch above. Clock skew failed: two count-SRAM clock pins in the
+slice at +67 ps of the mean at SS, and 16,339 registers outside the band
+in the flat top (latency 509 to 778 ps at SS). The run was stopped before
+utilization, idle power and the IR map.
+
+Run 2
+-----
+
+The slice's flow was unchanged, and the slice came out exactly as in run 1
+(same figures, SIGNOFF PASS). The top passed ir (1.52% VDD, 1.64% VSS),
+electrical (worst data slew 285 ps at ``clkbuf_blocks_core_clk/A``) and
+DRC. It failed two checks of record keeping only::
+
+    FAIL  rebuilt      1 of 4 items passed
+            fail views/kindia_rtx_ss.lib: 1086 entries differ from build/handoff/kindia_rtx/kindia_rtx_ss.lib: kindia_rtx/core_clk/capacitance (8.8843 against 28.6991), ...
+    FAIL  record       24 of 26 items passed
+            fail cell_area_um2: 3619.8, recorded as 3500 (within 70)
+            fail wire_length_um: 2.6119e+05, recorded as 2.6801e+05 (within 5.36e+03)
+
+The committed top views came from run 1, whose clock port drove a branch
+buffer beside it. With that buffer moved to the slices' pins, the port sees
+28.7 fF and the models' clock arcs changed. Both are renewed from the last
+run's own hand-off and sign-off figures (run 3 below).
+
+Own checks: scan shift, four-state reset, SLVT share (0.8%), utilization
+(slice 58.3%, top 87.9%, spine 38.2%), clock slew (nothing to judge, as no
+SDC sets a clock-path limit) passed; idle power and the IR map ran (see
+run 3 for the figures that stand). Two failed:
+
+- Flat timing: hold at FF -0.7 ps, from ``tx_out_ready`` to
+  ``tx_sent[0]``. With the slices read flat, the port budgets count from
+  a register near the mean of every register, a slice register here at
+  341.7 ps, and ``tx_sent[0]`` is clocked at 383.7 ps. The top's sign-off
+  on the slice views read +5.2 ps for its worst hold path. The top's ECO
+  now keeps 8 ps of hold margin instead of 2 (commit 6458e45).
+- Clock skew: 428 registers outside 62.5 ps of the mean at SS (8 at TT, 4
+  at FF). By group: 320 ``u_tx_merge`` merge entries and 72 path-table
+  request-queue entries late (their gated branches hang below the 13 delay
+  buffers that hold the top's tree back to the slices' latency), the
+  path-table SRAM ``u_bank1`` and its response registers early (to -105
+  ps), ``u_core_reset_sync.stage2`` late (+98 ps), and the slices' count
+  SRAMs (+67 ps). The slice's tree stage now hangs an SRAM buffer one
+  level up where the SRAM is over 40 ps late and that brings it nearer
+  the mean (commit 83c466a). On a trial copy the slice's count SRAMs came
+  to +46.6 ps routed (0 registers outside), with 587 hold buffers at
+  global route instead of 745 and sign-off setup +9.0 ps, hold +3.7 ps.
+
+Run 3
+-----
+
+Run 3 built commit 6458e45 (the slice's SRAM clock buffers one level up,
+the top's ECO hold margin at 8 ps) from 09:31. Before either ``signoff
+run`` began, the clone took three commits that no flow stage reads:
+``runs/signoff.csv`` with the slice's and then the top's layout and timing
+figures (``signoff run --only placement,routing,power,slack --record`` on
+this run's final layouts; the top's power figure was left as recorded
+before, because the power check run alone lacked the slices' sign-off
+figures and read 15.0 mW instead of the whole run's 137.5), and
+``views/`` with the top's timing models from this run's ``make handoff``.
+
+The slice passed, and so did our clock-skew bound on it (the count SRAMs
+came into the band). The top failed one check::
+
+    FAIL  electrical   11 of 13 items passed, 82 s
+            fail slew/func/SS: 1 pins over; worst clkbuf_blocks_core_clk/A 0.3282 ns (at most 0.32)
+
+Since run 1 the branch buffer that feeds the slices' clock pins stands at
+their centre, (169.4, 154.3) um, and the clock port at (136.3, 279.8) um
+drives it straight, over about 160 um of wire; run 2 read 285 ps there
+on another placement. The branch is now a chain of buffers at most 60 um
+apart, from beside our tree's root to the centre of the slices' pins
+(commit 51441c8).
+
+Own checks: scan shift (12 chains), four-state reset, SLVT share (0.6%),
+utilization (slice 58.1%, top 87.9%, spine 38.2%) and clock slew (nothing
+to judge), idle power (4.33 mW, 9.4% of the 45.80 mW full load) and the IR
+map at 1.25 times peak load (VDD 1.31%, VSS 1.41%) passed. Two failed:
+
+- Flat timing: hold at FF -1.3 ps, from ``u_slice3/tx_data[3]`` to
+  ``u_tx_merge.merge[3].entry[3][3]``. The entry's gated branch clocks it
+  88 ps after the slice register at FF. The top's sign-off on the slice
+  views read at least +11.0 ps on every hold path, so flat timing reads
+  this path 12 ps worse. The top's ECO now keeps 15 ps of hold margin
+  (commit f7eac62).
+- Clock skew: the slice passes; the top has 189 registers outside the
+  band at SS, 7 at TT and 2 at FF, as described below.
+
+Run 4
+-----
+
+Run 4 is commit f7eac62 (the slices' clock branch as a chain of buffers,
+the top's ECO hold margin at 15 ps), built in a copy of run 3's build
+folder rather than an empty one, to land within the session. ``make
+NUM_THREADS=8 gds rtx_slice-views`` redid only what the new commits
+touched. The slice reran its tree stage (the script had changed) and then,
+because the fresh clone's ``flow/extract.tcl`` was newer than run 3's
+parasitics, its extraction and ECO. Its ECO database, final netlist, GDS
+and views came out byte for byte as in run 3, so the slice's sign-off
+report of run 3 stands for it and was copied into this build folder for
+the top's levels and power checks. The top was redone from synthesis. As
+in run 3, the top's figures in ``runs/signoff.csv`` and the top's views
+were renewed from this layout before its ``signoff run`` (commit 86a1e55).
+
+The chain stands at (143.5, 241.7), (147.3, 197.9) and (169.4, 154.2) um
+for ``core_clk``, and the slices' pin buffers now see their clock at 254 ps
+at the tree stage instead of 282. With 15 ps of hold margin the top's first
+ECO round inserted 1,588 hold buffers (run 3, at 8 ps: 14), and the
+second round mended the setup that they cost by Vt swaps.
+
+The top's ``signoff run --only placement,routing,power,slack,electrical``
+passed, with no data slew over 320 ps. The machine was replaced while the
+top's whole ``signoff run`` was under way, and run 4's build folder went with
+it, so run 4 has no whole sign-off of the top and no own checks. Run 5
+rebuilt the same flow from an empty folder.
+
+Run 5
+-----
+
+Run 5 is commit 86a1e55 (run 4's flow, with run 4's top views and figures
+committed), one ``make NUM_THREADS=8 signoff`` in a clean clone with an
+empty build folder, from 12:48 to 15:19. Nothing was committed to the clone
+during the run. Both levels came out exactly as in runs 3 and 4: the
+top's rebuilt and record checks passed against the views and figures taken
+from run 4's layout.
+
+The slice passed (29 checks). The top failed one check::
+
+    FAIL  clocks       14 of 16 items passed, 422 s
+            fail slew/func/TT: 123.18 ps (at most 60), u_fb_steer.credit1[2]$_SDFF_PP0_/CLK; 3 of 4152 pins over
+            fail slew/shift/TT: 123.18 ps (at most 60), u_fb_steer.credit1[2]$_SDFF_PP0_/CLK; 3 of 4152 pins over
+
+The three feedback credit registers stand at the south edge, 123 um below
+the driver of ``clknet_3_2_0_core_clk_regs``, a branch net of the ungated
+tree. The second ECO round found them late and moved them from their leaf
+onto that net, because its check looked only for the nearest pin of the
+parent net, which is always the leaf's own input. The ECO now also wants
+the parent net's driver within 60 um (commit 1cb8f83).
+
+Own checks: scan shift (12 chains), four-state reset, flat timing (no
+negative slack in any mode or corner, with the ECO's 15 ps of hold
+margin), SLVT share (0.6%), utilization (slice 58.1%, top 88.1%, spine
+38.9%), clock slew (nothing to judge), idle power (4.37 mW, 9.6% of the
+45.59 mW full load) and the IR map at 1.25 times peak load (VDD 1.38%, VSS 1.40%) passed. Clock skew failed at
+the top: 457 registers outside the band at SS, 1 at TT and 1 at FF, and
+its cause is below.
+
+Trials on the top's skew after run 3
+------------------------------------
+
+A trial top on that trial slice (commit 83c466a, 6 threads) still had 189
+registers outside the band at SS, by group: 68 ``u_tx_merge`` skid
+registers, 27 path-table way tags and 31 path-table back-end registers
+early, 59 request-queue entries late. The top's own registers spanned 580
+to 792 ps against a block mean of 682 ps; each slice copy's mean lay
+within 8 ps of it. The groups differ between runs 2 and the trial, so
+this is not one branch placed badly.
+
+Two trials held every register of the top in the window, as the tree
+stage and the ECO already do for port registers. Neither was adopted.
+
+- A, in the tree stage: on placement parasitics the top's registers were
+  already within 55.1 ps of their mean (13 more delay buffers than for
+  port registers alone), so the tree stage cannot see the spread that the
+  routed clock nets show. Hold repair then took 2,418 buffers instead of
+  1,356. Stopped at global route.
+- B, in the ECO on the extracted routes: round 1 moved 54 registers up a
+  level and gave 323 a delay buffer, and routed clean. On its own
+  extraction round 2 read -91.5 ps of hold at FF, still 95.4 ps of
+  arrival spread from the mean, and 1,569 new hold buffers, which left 80
+  router markers after four passes. Stopped.
+
+Trial A was read then as showing that the tree stage could not see the
+spread, and trial B that an ECO could not mend it. Run 5's databases showed
+instead that the spread is there at the tree stage, by clock gate, as the
+next section says.
+
+The top's registers beyond the band, from run 5
+-----------------------------------------------
+
+Run 5's databases showed where the spread starts. The top's own registers
+were already 211 ps apart on the tree stage's placement parasitics, in
+groups by clock gate: every register behind one fine gate sat within a few
+picoseconds of the others, and the groups lay up to 60 ps either side of
+the mean. The tree builder balances each fine gate's branch against the
+free tree with delay buffers of its own, by its own delay model: the
+path-table request queues' gates hang on the free tree below 15 of them
+(+60 ps), the way tags' gates below the root gate with 2 (-58 ps), and 20
+leaf clusters straight below the root gate came out 85 to 115 ps early.
+Global routing and the extracted routes kept each group's offset within 10
+ps, so the tree stage sees the spread, and can mend it there.
+
+.. list-table:: Top registers' clock arrival at SS (ps, late derate removed), run 5
+   :header-rows: 1
+
+   * - parasitics
+     - earliest
+     - latest
+     - registers beyond 62.5 ps of the top's own mean
+   * - placement, tree stage
+     - 522.0
+     - 733.4
+     - 77
+   * - global route
+     - 531.8
+     - 721.3
+     - 55
+   * - extracted routes
+     - 522.7
+     - 706.4
+     - 13
+
+The tree stage now shifts each fine gate's branch, then each leaf cluster,
+as a whole onto the registers' mean, one buffer a round on fresh
+estimates, until every group lies within 30 ps: an early group gets a
+delay buffer ahead of its clock pin, a late one loses one of those or
+takes its clock from a buffer of its own further up its chain. It runs
+again after legalization (commit 1cb8f83). Registers keep their leaves,
+unlike trials A and B, so the leaf nets are routed as before. On run 5's
+placement a trial put every top register within -29.7 to +33.9 ps of the
+mean at the tree stage, with 102 shifts and 38 more after legalization.
+
+Flat timing also showed that the slices' registers were 25 ps earlier than
+the top's (means 625 and 650 ps at SS), while the tree stage had put them 3
+ps later. The slices' clock pins went from 254 ps at the tree stage to 215
+ps once routed, while the top's own mean moved from 656 to 650: the
+branch's long wires read faster once routed. The tree stage now allows
+the branch 28 ps of that gain (commit a7b88db).
