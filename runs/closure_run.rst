@@ -41,6 +41,11 @@ tried on trial copies before the next run.
      - SIGNOFF PASS (29 passed)
      - SIGNOFF FAIL: clocks (123 ps of clock slew at TT on 3 pins); open: goals
      - clock skew (top only)
+   * - 6
+     - 1cb8f83 and a7b88db (14:30 to 17:46, as steps)
+     - SIGNOFF PASS (29 passed)
+     - SIGNOFF OPEN: goals (transmit rate) only, 30 passed
+     - flat timing (-1.5 ps setup at SS on one port path)
 
 Run 1
 -----
@@ -227,6 +232,71 @@ margin), SLVT share (0.6%), utilization (slice 58.1%, top 88.1%, spine
 the top: 457 registers outside the band at SS, 1 at TT and 1 at FF, and
 its cause is below.
 
+Run 6
+-----
+
+Run 6 started from commit 1cb8f83 (the gate-branch balancing and the ECO's
+check on the parent net's driver) at 14:30, in a clean clone with an empty
+build folder, as ``make NUM_THREADS=8 gds rtx_slice-views`` and then ``make
+handoff``. The clone took commit a7b88db (the branch's routed gain) while
+the slice was in detailed routing, before any stage of the top had begun;
+it reads only the top's settings and the tree stage, whose rerun on the
+slice changed nothing. The slice's ``signoff run`` ran beside the top's
+routing. Before the top's ``signoff run`` the clone took two commits that
+no flow stage reads: ``views/`` from this run's hand-off and the top's
+figures in ``runs/signoff.csv`` (``signoff run --only
+placement,routing,power,slack --record``). The own checks followed the
+top's sign-off. So run 6 is the steps of ``make signoff`` run one by one,
+not the single command.
+
+The slice came out as in runs 3 and 5 and passed (29 checks).
+
+The top's tree stage shifted 102 gate branches and leaf clusters, and 38
+more after legalization, and left every top register within -29.7 to +33.8
+ps of the mean at placement. It put the slices' registers at 631.4 ps and
+ours at 639.2 with 3 delay buffers at our root (run 5: 4). Hold repair
+at the tree stage inserted 3,910 buffers (run 5: 1,368), global route 439
+(run 5: 58), the first ECO round 1,698 (1,588) and the second 32 (70);
+both ECO rounds routed clean in one pass. On the extracted routes before
+the ECO the top's registers spanned 566.3 to 635.4 ps with the late derate
+taken out (run 5: 522.7 to 706.4).
+
+Both levels reached the whole sign-off clean except the goal that
+``signoff/pending`` carries. The slice passed (29 checks). The top read
+SIGNOFF OPEN: 30 checks passed, among them clocks (clock-pin slew 48.0 ps
+at TT, port-register skew 33.5 ps), electrical (252 ps of data slew), ir
+(1.44% VDD, 1.71% VSS), drc, lvs, rebuilt and record, and goals was open
+on the transmit rate alone (799.6 against 800 Mpps). Setup was +7.8 ps and
+hold +17.7 ps at FF.
+
+Own checks: scan shift (12 chains), four-state reset, SLVT share (0.6%),
+clock slew (nothing to judge), utilization (slice 58.1%, top 88.0%, spine
+38.7%), idle power (4.58 mW, 10.0% of the 45.65 mW full load) and the IR
+map at 1.25 times peak load (VDD 1.33%, VSS 1.57%) passed, and so did our clock-skew bound at both levels
+for the first time: every one of the flat block's 25,201 registers lay
+within 62.5 ps of the mean at each corner (586.4 to 694.8 ps at SS, mean
+638.3). The top's own registers spanned 594.9 to 667.3 ps at SS against
+553.0 to 749.8 in run 5.
+
+Flat timing failed, by 1.5 ps of setup at SS (TNS -2.7 ps), on one port
+path::
+
+    Startpoint: tx_out_ready (input port clocked by core_clk)
+    Endpoint: tx_sent[15]$_SDFFE_PP0P_
+     500.0 1141.0 ^ input external delay
+    ...
+          -1.5   slack (VIOLATED)
+
+Read flat, the port budget counts from a register near the mean of every
+register, here a slice register at 641.0 ps, and the slices' registers now
+lie after the top's (slice means 632 to 648 ps at SS, the top's 629),
+where in run 5 they lay 25 ps before. The slices' pins gained 24 ps from
+the tree stage to the routed layout in run 6 against 39 in run 5, so the
+28 ps allowance overshot by about 10 ps, which the top's own sign-off on
+the slice views (+7.8 ps) does not see. Hold read flat stays positive
+(+2.2 ps at FF). The fix, a smaller allowance or a setup margin on the
+top's port paths as large as that offset, was not run in this session.
+
 Trials on the top's skew after run 3
 ------------------------------------
 
@@ -301,6 +371,11 @@ again after legalization (commit 1cb8f83). Registers keep their leaves,
 unlike trials A and B, so the leaf nets are routed as before. On run 5's
 placement a trial put every top register within -29.7 to +33.9 ps of the
 mean at the tree stage, with 102 shifts and 38 more after legalization.
+An earlier trial, at 35 ps and without the pass after legalization (6
+threads), spread the top's registers over 107 ps on its extracted routes,
+against 184 ps in run 5, but its first ECO round inserted 1,852 hold
+buffers and left 311 router markers (shorts and spacing on M2 along the
+spine) even after every net was routed again, so it was stopped there.
 
 Flat timing also showed that the slices' registers were 25 ps earlier than
 the top's (means 625 and 650 ps at SS), while the tree stage had put them 3

@@ -350,3 +350,69 @@ unless the row says global route.
      - pass
      - 3,626 um2 of cells
      - closure_run.rst
+   * - closure run 4
+     - f7eac62, in a copy of run 3's build folder
+     - kindia_rtx
+     - signoff run --only placement, routing, power, slack, electrical: pass; the whole run was lost with the machine
+     - +10.7 (sign-off)
+     - 0
+     - +12.9 at FF (sign-off)
+     - 0 (global route)
+     - not run
+     - 3,752 um2 of cells
+     - closure_run.rst
+   * - closure run 5
+     - 86a1e55, clean clone
+     - rtx_slice
+     - whole sign-off: SIGNOFF PASS (as run 3, byte for byte)
+     - +9.0 (sign-off)
+     - 0
+     - +3.7 at FF (sign-off)
+     - 0 (global route)
+     - pass
+     - 40,433 cells
+     - closure_run.rst
+   * - closure run 5
+     - 86a1e55, clean clone
+     - kindia_rtx
+     - whole sign-off: SIGNOFF FAIL (clocks: 123 ps of clock slew at TT on 3 pins); own clock skew fails (457 registers at SS)
+     - +10.7 (sign-off)
+     - 0
+     - +12.9 at FF (sign-off); flat timing passes
+     - 0 (global route)
+     - pass
+     - 3,752 um2 of cells, 25,162 cells
+     - closure_run.rst
+   * - top gate-branch trial
+     - 1cb8f83 at a 35 ps target, one pass, on run 5's placement (6 threads)
+     - kindia_rtx
+     - ECO: stopped, 311 router markers left in the spine after every net was routed again
+     - +11.9 (global route)
+     - 0
+     - +5.5 before the ECO (extracted)
+     - 0 (global route)
+     - 311 markers after the ECO
+     - 1,852 ECO hold buffers (run 5: 1,588)
+     - closure_run.rst
+   * - closure run 6
+     - 1cb8f83 with a7b88db, clean clone
+     - rtx_slice
+     - whole sign-off: SIGNOFF PASS (as runs 3 and 5, byte for byte)
+     - +9.0 (sign-off)
+     - 0
+     - +3.7 at FF (sign-off)
+     - 0 (global route)
+     - pass
+     - 40,433 cells
+     - closure_run.rst
+   * - closure run 6
+     - 1cb8f83 with a7b88db, clean clone
+     - kindia_rtx
+     - whole sign-off: SIGNOFF OPEN (goals: transmit rate); own checks pass except flat timing (-1.5 ps setup at SS); our skew bound passes
+     - +7.8 (sign-off)
+     - 0
+     - +17.7 at FF (sign-off)
+     - 0 (global route)
+     - pass
+     - 3,711 um2 of cells, 24,489 cells
+     - closure_run.rst

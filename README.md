@@ -11,86 +11,105 @@ one transmit descriptor per cycle when every slice has work.
 ![Routed top: four slices beside the spine, the two path-table banks down its middle](runs/kindia_rtx_routed.png)
 
 The routed slice is `runs/rtx_slice_routed.png`, and the IR maps of both
-rails at both levels are `runs/*_ir_*.png` (release run).
+rails at both levels at 1.25 times peak load are `runs/*_ir_*.png`, all from
+closure run 6.
 
-The design is **not signed off**. Release 1.0 (commit 9446229, see below)
-took both levels from a clean checkout to GDS, the hand-off views and a
-whole `signoff run` at each level in one `make signoff`, and every item
-still open there is in `runs/release_1_0.rst` with its figure.
-
-After the release, routes 5 and 6 (`runs/route_5.rst`, trial copies, not
-a clean run) mended the slice's hold, data slew and IR drop, and the top's
-hold and data slew, and brought the top's late feedback-register branch
-from 110.5 to 88.5 ps of port skew. They left open, as `signoff/pending`
-says: clock-pin slew at TT at both levels (slice 68.2 ps on 10 pins, top
-82.2 ps on 13), the top's port-register skew (88.5 ps at SS on 4
-registers), 348 M4.W.3 markers at the slice's replay-queue SRAM grid (seen
-at the top), the slice level, and the transmit rate (799.6 against 800
-Mpps). The slice's ECO stops on a pin without access with the release run's
-clock splits, which is why the slice keeps route 5's. Of the own checks,
-flat timing and our clock-skew bound fail in the release run.
+The slice is signed off: `signoff run` reads SIGNOFF PASS. The top reads
+SIGNOFF OPEN: 30 checks pass, and the goals check is open only on the
+sustained transmit rate (799.6 against 800 Mpps), which `signoff/pending`
+carries after three attempts. Of our own checks every one passes except
+flat timing, which reads 1.5 ps of negative setup slack at SS on one port
+path (see below). Both results come from closure run 6; a single
+`make signoff` of the final commit has not been run.
 
 ## Targets and results
 
-Slack is at SS for setup and at SS and FF for hold, with 5% OCV derates and
-the SDC's uncertainty, on extracted parasitics, as `signoff` reads it. The
-layout figures are those of the release run (`runs/release_1_0.rst`). The
-last column gives the latest trial (`runs/route_5.rst`): route 5 for the
-slice, route 6 for the top on route 5's slice views, whose flow is commit
-2f25cfd.
+Every figure below comes from closure run 6 (`runs/closure_run.rst`): both
+levels built from an empty build folder in a clean clone of commit 1cb8f83,
+which took commit a7b88db before the top's flow began, at 8 threads, then
+the hand-off views, a whole `signoff run` at each level and the own
+checks. Those are the steps of `make signoff`, run one by one so that the
+top's views and figures could be committed from the run's own layout
+before its sign-off. Slack is at SS for setup and at SS and FF for hold,
+with 5% OCV derates and the SDC's uncertainty, on extracted parasitics, as
+`signoff` reads it.
 
-| target | limit | measured | run and commit | status | latest trial |
-| --- | --- | --- | --- | --- | --- |
-| slice setup slack | no negative slack | +0.3 ps | signoff, release run, 9446229 | met | +10.4 ps (route 5), met |
-| slice hold slack | no negative slack | -3.0 ps at FF on 15 endpoints (no ECO round) | signoff, release run, 9446229 | open (signoff/pending) | +0.5 ps (route 5), met |
-| slice clocks | slew at TT at most 60 ps, port registers within 62.5 ps of the mean | pass | signoff, release run, 9446229 | met | slew 68.2 ps at TT on 10 pins (route 5), open |
-| slice data slew | at most 320 ps | 378 ps on 8 pins at SS | signoff, release run, 9446229 | open (signoff/pending) | none over (route 5), met |
-| slice IR drop at peak load | at most 0.5% (the partition's share) | 0.511% VDD, 0.515% VSS | signoff, release run, 9446229 | open (signoff/pending) | 0.40% VDD, 0.39% VSS (route 5), met |
-| slice DRC, LVS, routing | clean | pass | signoff, release run, 9446229 | met | pass on 40 of 196 windows (route 5); the top drew 348 M4.W.3 markers here (route 6), open |
-| slice die area | at most 18,000 um2 | 17,646 um2 | signoff, release run, 9446229 | met | 17,646 um2, met |
-| top setup slack | no negative slack | +9.3 ps | signoff, release run, 9446229 | met | +9.4 ps (route 6), met |
-| top hold slack | no negative slack | -14.0 ps at FF on 2 endpoints | signoff, release run, 9446229 | open (signoff/pending) | +5.4 ps (route 6), met |
-| top clocks | as the slice | slew 63.3 ps at TT on 1 pin, port skew 110.5 ps at SS on 3 registers | signoff, release run, 9446229 | open (signoff/pending) | slew 82.2 ps at TT on 13 pins, port skew 88.5 ps at SS on 4 registers (route 6), open |
-| top IR drop at peak load | at most 1.9% (the top's share) | 1.74% VDD, 1.42% VSS (at the core clock's root delay buffers) | signoff, release run, 9446229 | met | 1.05% VDD, 1.02% VSS (route 6), met |
-| top DRC, LVS, routing | no class beyond a stock block's | pass | signoff, release run, 9446229 | met | 348 M4.W.3 markers in the slice copies (route 6), open |
-| top data slew | at most 320 ps | 328 ps on 3 pins at SS | signoff, release run, 9446229 | open (signoff/pending) | none over (route 6), met |
-| top die area | at most 91,000 um2 | 88,993 um2 | signoff, release run, 9446229 | met | 88,993 um2, met |
-| IR drop, both levels, 1.25 times peak, every clock gate open | at most 3% per rail | VDD 1.96%, VSS 2.13% (spine); 1.06% and 0.95% bumps to slice cells | own check, release run, 9446229 | met | not run on the trials |
-| idle standard-cell power | at most 15% of full load | 9.8% (4.43 of 45.40 mW, propagated activity, see runs/own_checks.rst) | own check, release run, 9446229 | met | not run on the trials |
-| power on the peak-load workload | (figure) | slice 30.6 mW (25.5 mW of it SRAMs, an estimate), block 136.7 mW | signoff power, release run, 9446229 | measured | slice 30.6 mW (route 5); route 6's top figure not taken |
-| sustained transmit rate, peak-load workload | at least 800 Mpps | 799.6 Mpps | `test=workload`, d909dec (rerun in the release run's bench) | open (signoff/pending) | 799.6 Mpps in the trials' bench, open |
-| descriptor to transmit latency | at most 16 cycles | 14 | `test=latency`, release run's bench | met | 14 (trials' bench), met |
-| NACK to replay latency | at most 22 cycles | 17 | `test=latency`, release run's bench | met | 17 (trials' bench), met |
-| testbench, both levels | every run passes | 12 of 12 runs | signoff bench, release run | met | every run passes (trials' sign-off), met |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30, 18 of 20 (survivors 6, 97; 23 and 101 proved equivalent after the release); top 27 of 30 (1 proved equivalent), 20 of 20 (survivors 10, 13, 17) | signoff mutants, release run, 9446229 | met, survivors listed in runs/release_1_0.rst | pass at both levels (trials' sign-off) |
-| RTL coverage by the testbench | 90% of lines and of branches | 100% at both levels | signoff coverage, release run, 9446229 | met | 100% at both levels (trials' sign-off), met |
-| Murphi models | no error, under 5 minutes each | both pass (63 s and 19 s) | `make model` | met | not run on the trials |
-| slice cells (synthesis) | ceiling 50,000 (estimate 25,000) | 32,410 | signoff size, release run | under ceiling, 30% over estimate | unchanged (same RTL) |
-| top's own cells (synthesis) | ceiling 26,000 (estimate 13,000) | 15,456 | signoff size, release run | under ceiling, 19% over estimate | unchanged (same RTL) |
+| target | limit | measured (closure run 6) | source | status |
+| --- | --- | --- | --- | --- |
+| slice setup slack at SS | no negative slack | +9.0 ps | signoff slack | met |
+| slice hold slack at SS and FF | no negative slack | +3.7 ps at FF, +6.5 ps at SS | signoff slack | met |
+| slice clock-pin slew at TT | at most 60 ps | 29.6 ps | signoff clocks | met |
+| slice port-register skew | within 62.5 ps of the mean | 34.1 ps at SS | signoff clocks | met |
+| slice data slew | at most 320 ps | 254 ps | signoff electrical | met |
+| slice IR drop at peak load | at most 0.5% (the slice's share) | 0.411% VDD, 0.407% VSS | signoff ir | met |
+| slice DRC, LVS, routing | clean | pass, 0 router markers | signoff drc, lvs, routing | met |
+| slice die area | at most 18,000 um2 | 17,646 um2 | signoff goals | met |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run` | met |
+| top setup slack at SS | no negative slack | +7.8 ps | signoff slack | met |
+| top hold slack at SS and FF | no negative slack | +17.7 ps at FF, +22.9 ps at SS | signoff slack | met |
+| top clock-pin slew at TT | at most 60 ps | 48.0 ps | signoff clocks | met |
+| top port-register skew | within 62.5 ps of the mean | 33.5 ps | signoff clocks | met |
+| top data slew | at most 320 ps | 252 ps | signoff electrical | met |
+| top IR drop at peak load | at most 1.9% (the top's share) | 1.44% VDD, 1.71% VSS | signoff ir | met |
+| top DRC, LVS, routing | no class beyond a stock block's | pass, 0 router markers | signoff drc, lvs, routing | met |
+| top die area | at most 91,000 um2 | 88,993 um2 | signoff goals | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed, goals open on the transmit rate | `signoff run` | open (transmit rate only) |
+| sustained transmit rate, peak-load workload | at least 800 Mpps | 799.6 Mpps | signoff goals (bench) | open (signoff/pending, three attempts) |
+| descriptor to transmit latency | at most 16 cycles | 14 | signoff bench | met |
+| NACK to replay latency | at most 22 cycles | 17 | signoff bench | met |
+| power on the peak-load workload | (figure) | slice 30.6 mW, block 137.3 mW (SRAMs an estimate) | signoff power | measured |
+| IR drop at 1.25 times peak, every clock gate open | at most 3% per rail | VDD 1.33%, VSS 1.57% (worst of the slice and spine paths) | own check | met |
+| idle standard-cell power | at most 15% of full load | 4.58 mW, 10.0% of the 45.65 mW full load (standard cells, TT) | own check | met |
+| scan shift through every chain | every bit out as sent | 12 chains | own check | met |
+| four-state reset | no control output unknown after reset | none unknown, both levels | own check | met |
+| flat timing across the hierarchy | no negative slack | setup -1.5 ps at SS on one port path (`tx_out_ready` to `tx_sent[15]`); hold +2.2 ps at FF | own check | open |
+| clock skew at every register (our bound) | within 62.5 ps of the mean | every register of both levels within it at SS, TT and FF (flat block at SS: -51.9 to +56.5 ps) | own check | met |
+| SLVT share | at most 28% | 0.6% | own check | met |
+| testbench, both levels | every run passes | every run passes | signoff bench | met |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30, 18 of 20; top 27 of 30 (1 proved equivalent), 20 of 20 | signoff mutants | met; survivors listed in `runs/release_1_0.rst` |
+| RTL coverage | 90% of lines and of branches | 100% at both levels | signoff coverage | met |
+| Murphi models | no error, under 5 minutes each | both pass (66 s and 21 s) | `make model`, commit f7eac62 | met |
+| slice cells (synthesis) | ceiling 50,000 (estimate 25,000) | 32,410 (40,433 placed) | signoff size | under the ceiling, 30% over the estimate |
+| top's own cells (synthesis) | ceiling 26,000 (estimate 13,000) | 15,456 (24,489 placed) | signoff size | under the ceiling, 19% over the estimate |
 
 The planned size, as corrected at trial synthesis: `WINDOW` is 512, at the
 bottom of its range, so the block has 30 SRAM macros (in each slice six
 256x64 and one 64x28, and two 256x128 in the spine), not the 38 of the
 plan at 1,024.
 
-## Release 1.0
+## What is open
 
-Release 1.0 is commit 9446229. `runs/release_1_0.rst` records the run:
-one uninterrupted `make NUM_THREADS=8 signoff` from a clean checkout with an
-empty build folder (2 hours 16 minutes), then `signoff run --release` on
-both levels. Its verdicts:
+- Sustained transmit rate: 799.6 Mpps against 800 on the peak-load
+  workload (`signoff/pending`). Three attempts missed it, the last a
+  work-conserving arbiter in the spine that was not adopted. What limits
+  the rate is the steering buffer that the four slices share.
+- Flat timing: -1.5 ps of setup at SS (TNS -2.7 ps) from `tx_out_ready` to
+  `tx_sent[15]`. Read flat, the port budget counts from a slice register
+  near the mean of every register, and the slices' registers came out
+  about 10 ps after the top's: the tree stage allows the slices' branch 28
+  ps of routed gain (measured in closure run 5), and it gained 24 in run 6.
+  The top's own sign-off on the slice views reads +7.8 ps there. A smaller
+  allowance, or a setup margin on the top's port paths as large as the
+  offset, is the next step and has not been run.
+- Closure run 6 ran the steps of `make signoff` one by one in a clean
+  clone, and took the top's views and figures as commits before its
+  sign-off (`runs/closure_run.rst`). The final commit has not been through
+  one `make signoff` on an empty build folder.
+- Hold repair at the top's tree stage inserts 3,910 buffers since the gate
+  branches are balanced (1,368 before); routing and both ECO rounds stay
+  clean, and no limit applies, but the count is watched.
+- Surviving mutants: slice 6, 97 (and 23, 101, proved equivalent), top 10,
+  13 and 17, each with its reason in `runs/release_1_0.rst`.
 
-| level | `signoff run` | `signoff run --release` |
-| --- | --- | --- |
-| rtx_slice | SIGNOFF OPEN (26 passed; open: ir, slack, electrical) | SIGNOFF FAIL (26 passed; failed: ir, slack, electrical) |
-| kindia_rtx | SIGNOFF OPEN (26 passed; open: slack, clocks, electrical, levels, goals) | SIGNOFF FAIL (26 passed; failed: slack, clocks, electrical, levels, goals) |
+## Runs
 
-The own checks in that run: scan shift (12 chains), four-state reset, SLVT
-share (0.6%), utilization, idle power (9.8%) and the IR map pass. Flat
-timing fails on hold at FF (-27.0 ps, the slices read flat inside the top)
-and our own clock-skew bound fails (1,476 top registers beyond 62.5 ps at
-SS). The clock-slew script passes with nothing to judge, since no SDC sets
-a clock-path limit; the sign-off judges clock pins.
+Release 1.0 (commit 9446229, `runs/release_1_0.rst`) was the first
+clean `make signoff` of both levels; its surviving mutants are listed
+there. Routes 5 to 7 (`runs/route_5.rst`, `runs/route_7.rst`) were trial
+copies that closed clock-pin slew, port-register skew, hold, data slew and
+the M4.W.3 markers one class at a time. The closure runs
+(`runs/closure_run.rst`) are clean runs of the whole flow, and
+`runs/runs.rst` lists every run.
 
 The hand-off views (`make handoff`, run by `make signoff`) are in
 build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by
@@ -98,16 +117,6 @@ mode of both levels. The top's LEF and Liberty files are committed in
 `views/` and the sign-off's rebuilt check compares them with the built
 ones. `doc/integration.rst` says how to place and connect the block and
 `doc/power_grid.rst` derives the grid.
-
-The open work, in order: the pin that loses router access in the slice's
-ECO with the release run's clock splits (route 6), so that the slice can
-take its splits back and meet clock-pin slew; clock-pin slew at the top,
-which the ECO no longer mends and the tree stage sees only on placement
-parasitics; the M4.W.3 markers of the slice's replay-queue SRAM grid; the
-top's port-register skew on the gated tree (tx_sent registers early at SS)
-and the root clock gate's long input wire that the correlation in
-`runs/route_5.rst` points to; a clean `make signoff` of the current flow;
-and the transmit rate.
 
 ## RTL
 
