@@ -228,8 +228,8 @@ Own checks: scan shift (12 chains), four-state reset, flat timing (no
 negative slack in any mode or corner, with the ECO's 15 ps of hold
 margin), SLVT share (0.6%), utilization (slice 58.1%, top 88.1%, spine
 38.9%), clock slew (nothing to judge), idle power (4.37 mW, 9.6% of the
-45.59 mW full load) and the IR map at 1.25 times peak load (VDD 1.38%, VSS 1.40%) passed. Clock skew failed at
-the top: 457 registers outside the band at SS, 1 at TT and 1 at FF, and
+45.59 mW full load) and the IR map at 1.25 times peak load (VDD 1.38%,
+VSS 1.40%) passed. Clock skew failed at the top: 457 registers outside the band at SS, 1 at TT and 1 at FF, and
 its cause is below.
 
 Run 6
@@ -272,11 +272,11 @@ hold +17.7 ps at FF.
 Own checks: scan shift (12 chains), four-state reset, SLVT share (0.6%),
 clock slew (nothing to judge), utilization (slice 58.1%, top 88.0%, spine
 38.7%), idle power (4.58 mW, 10.0% of the 45.65 mW full load) and the IR
-map at 1.25 times peak load (VDD 1.33%, VSS 1.57%) passed, and so did our clock-skew bound at both levels
-for the first time: every one of the flat block's 25,201 registers lay
+map at 1.25 times peak load (VDD 1.33%, VSS 1.57%) passed, and so did our
+clock-skew bound at both levels for the first time: every one of the flat block's 25,201 registers lay
 within 62.5 ps of the mean at each corner (586.4 to 694.8 ps at SS, mean
-638.3). The top's own registers spanned 594.9 to 667.3 ps at SS against
-553.0 to 749.8 in run 5.
+638.3). In that flat read the top's own registers spanned 594.9 to 667.3
+ps at SS, against 553.0 to 749.8 in run 5.
 
 Flat timing failed, by 1.5 ps of setup at SS (TNS -2.7 ps), on one port
 path::
@@ -295,7 +295,7 @@ the tree stage to the routed layout in run 6 against 39 in run 5, so the
 28 ps allowance overshot by about 10 ps, which the top's own sign-off on
 the slice views (+7.8 ps) does not see. Hold read flat stays positive
 (+2.2 ps at FF). The fix, a smaller allowance or a setup margin on the
-top's port paths as large as that offset, was not run in this session.
+top's port paths as large as that offset, has not been run.
 
 Trials on the top's skew after run 3
 ------------------------------------
