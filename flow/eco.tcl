@@ -78,7 +78,11 @@ repair_design -slew_margin 20
 # analysis showed (route 2), and setup by 1.5 ps, so both keep a margin.
 set eco_setup_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin [expr {$eco_hold_margin + 3}] -setup_margin 0
+# Hold buffers may spend setup down to a level's own margin (none unless set)
+if {![info exists eco_hold_setup_margin]} {
+  set eco_hold_setup_margin 0
+}
+repair_timing -hold -hold_margin [expr {$eco_hold_margin + 3}] -setup_margin $eco_hold_setup_margin
 
 # Only new and resized cells move while they are legalized
 set held {}

@@ -100,6 +100,14 @@ set routing_adjustment 0.25
 # -1.3 against at least +11.0, closure run 3). The top's ECO keeps that
 # much more hold margin than the slice's.
 set eco_hold_margin 15
+# The ECO's hold buffers took the worst setup from +23.1 ps on the extracted
+# route to +9.8 (closure run 6), on a port path (tx_out_ready to tx_sent[15])
+# that the top's sign-off then read at +7.8 and flat timing at -1.5. Flat
+# timing counts the port budgets from the register nearest the mean arrival
+# of all registers, the slices' included, and that register stood 9.2 ps
+# after the top's own reference (641.0 against 631.8 ps at SS). So the hold
+# buffers leave setup the ECO's own 10 ps margin and that offset in hand.
+set eco_hold_setup_margin 20
 # The first of the top's two ECO rounds splits leaf drivers at their largest
 # size whose clock pins stay slow: route 7's top read 58.1 ps at TT against
 # 60 behind one BUFx16f that the ECO could only leave as it was.
