@@ -75,8 +75,11 @@ repair_design -slew_margin 20
 # buffers or clone gates rebuild nets from the database's global routes, and
 # buffer removal crashed there (in GlobalRouter::getPinGridPositions).
 # The routes that the ECO changes moved hold by up to 3 ps more than its own
-# analysis showed (route 2), and setup by 1.5 ps, so both keep a margin.
-set eco_setup_margin 10
+# analysis showed (route 2), and setup by 1.5 ps, so both keep a margin, of
+# 10 ps unless a level sets its own.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 10
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
 # Hold buffers may spend setup down to a level's own margin (none unless set)
 if {![info exists eco_hold_setup_margin]} {

@@ -108,6 +108,12 @@ set eco_hold_margin 15
 # after the top's own reference (641.0 against 631.8 ps at SS). So the hold
 # buffers leave setup the ECO's own 10 ps margin and that offset in hand.
 set eco_hold_setup_margin 20
+# That alone did not hold the path: the hold buffers' new nets carry no
+# parasitics in the round that inserts them, and the second round read the
+# path at -16.9 ps on its extraction, then mended it to +10.3 only, its own
+# margin (top trial on commit bd7188a). So the top's setup repair in the ECO
+# keeps the same 20 ps.
+set eco_setup_margin 20
 # The first of the top's two ECO rounds splits leaf drivers at their largest
 # size whose clock pins stay slow: route 7's top read 58.1 ps at TT against
 # 60 behind one BUFx16f that the ECO could only leave as it was.
