@@ -46,6 +46,11 @@ tried on trial copies before the next run.
      - SIGNOFF PASS (29 passed)
      - SIGNOFF OPEN: goals (transmit rate) only, 30 passed
      - flat timing (-1.5 ps setup at SS on one port path)
+   * - 7
+     - bd7188a, then 13aa3ed and 08c2299 (18:34 to 21:43, as steps)
+     - SIGNOFF PASS (29 passed)
+     - SIGNOFF OPEN: goals (transmit rate) only, 30 passed
+     - none
 
 Run 1
 -----
@@ -296,6 +301,78 @@ the tree stage to the routed layout in run 6 against 39 in run 5, so the
 the slice views (+7.8 ps) does not see. Hold read flat stays positive
 (+2.2 ps at FF). The fix, a smaller allowance or a setup margin on the
 top's port paths as large as that offset, has not been run.
+
+Run 7
+-----
+
+Run 6 left one own check failing, flat timing on ``tx_out_ready`` to
+``tx_sent[15]``. Its databases showed where the slack went: the first ECO
+round started on the extracted route at +23.1 ps of worst setup, and its
+hold repair, which then kept no setup margin, took the path to +9.8 ps
+(1,698 hold buffers). The top's
+sign-off then read +7.8 ps from the top's own reference register
+(``fb_data[38]`` at 631.8 ps), and flat timing -1.5 ps from a slice
+register at 641.0 ps. The top's ECO now keeps 20 ps of setup in its hold
+repair (``eco_hold_setup_margin``, commit bd7188a): its own 10 ps margin and
+that offset.
+
+A top trial of commit bd7188a, in a copy of run 6's build folder (the
+slice's ECO ran again on the changed script and came out byte for byte as
+before), showed that this alone does not hold the path. The first round's
+hold buffers are timed without parasitics on their new nets, and the second
+round read the path at -16.9 ps on its extraction (TNS -24.6 ps, 20
+endpoints); its setup repair mended it by one Vt swap to +10.3 ps, its own
+margin. The flow's final timing read +9.0 ps, the top's sign-off
+``--only slack`` +8.7 ps and flat timing -2.0 ps at SS. So the top's ECO
+also repairs setup to 20 ps (``eco_setup_margin``, commit 13aa3ed); the
+slice keeps 10 and 0 as before.
+
+Run 7 started as ``make NUM_THREADS=8 gds rtx_slice-views`` and ``make
+handoff`` in a clean clone of commit bd7188a with an empty build folder at
+18:34. It was stopped in the top's tree stage at 19:30, the clone took
+commit 13aa3ed, and the same two commands ran again: the slice's ECO ran
+again on the changed script and came out byte for byte as before, so no
+later slice stage ran again, and the top ran from synthesis on commit
+13aa3ed's flow. The slice's ``signoff run`` ran beside the top's flow.
+Then ``make handoff-views`` and ``signoff run --only
+placement,routing,power,slack --record`` on the top's final layout gave
+commit 08c2299 (``views/`` and ``runs/signoff.csv``), the clone took it,
+and ``make NUM_THREADS=8 signoff`` ran in it at 20:36: it found every flow
+stage, the slice's views and the hand-off up to date, and ran ``signoff
+run`` at both levels and the own checks.
+
+The top came out as in the trial up to the ECO's second round, which read
+the path at -16.9 ps again, found 27 endpoints under its 20 ps margin and
+mended them with two Vt swaps; it inserted 34 hold buffers and routed
+clean in one pass, like the first round (1,700 hold buffers). The flow's
+final timing read +20.6 ps of setup and +18.0 ps of hold.
+
+The slice passed (29 checks); its final database, DEF and netlist are
+byte for byte those of run 6 (the GDS and SPEF differ in their dates
+only). The top read SIGNOFF OPEN: 30 checks passed, and goals was open
+on the transmit rate alone (799.6 against 800 Mpps, ``signoff/pending``). Setup was +20.3
+ps at SS on ``tx_out_ready`` to ``tx_sent[15]`` (run 6: +7.8), hold +17.7
+ps at FF and +22.9 ps at SS, clock-pin slew 48.0 ps at TT, port-register
+skew 33.5 ps, data slew 252 ps, IR drop 1.44% VDD and 1.71% VSS, cell area
+3,711 um2.
+
+Own checks: every one passed. Flat timing read +9.6 ps of setup at SS
+(``tx_out_ready`` to ``tx_sent[15]``, against -1.5 in run 6) and +2.2 ps
+of hold at FF, in both modes. Scan shift (12 chains), four-state reset, SLVT share (0.6%), clock
+slew (nothing to judge), our clock-skew bound (the flat block's 25,201
+registers within 586.5 to 694.9 ps at SS, mean 638.4), utilization (slice
+58.1%, top 88.0%, spine 38.7%), idle power (4.58 mW, 10.0% of the 45.65 mW
+full load) and the IR map at 1.25 times peak load (VDD 1.33%, VSS 1.57%)
+passed with run 6's figures. From the log::
+
+    flat_result: func SS setup wns 9.6 tns 0.0
+    flat_result: func FF hold wns 2.2 tns 0.0
+    flat_timing: PASS every mode and corner without negative slack
+    SIGNOFF PASS rtx_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN kindia_rtx (not signed off): 30 passed; open: goals; not applicable: frozen, antenna, faults
+
+Run 7 is the steps of ``make signoff`` with two commits taken on the way,
+as run 6 was, not the single command.
 
 Trials on the top's skew after run 3
 ------------------------------------

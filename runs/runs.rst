@@ -416,3 +416,36 @@ unless the row says global route.
      - pass
      - 3,711 um2 of cells, 24,489 cells
      - closure_run.rst
+   * - top trial (ECO hold repair keeps setup)
+     - bd7188a, copy of closure run 6's build folder
+     - kindia_rtx
+     - hand-off; ``signoff run --only slack`` and flat timing on the flow's final layout: flat setup -2.0 ps at SS, the ECO's second round having read -16.9 ps and mended to its 10 ps margin only
+     - +8.7 (sign-off, --only slack)
+     - 0
+     - +17.7 at FF (sign-off)
+     - 0 (global route)
+     - 0 router markers
+     - 3,711 um2 of cells
+     - closure_run.rst
+   * - closure run 7
+     - bd7188a, then 13aa3ed and 08c2299, clean clone
+     - rtx_slice
+     - whole sign-off: SIGNOFF PASS (as runs 3, 5 and 6, byte for byte)
+     - +9.0 (sign-off)
+     - 0
+     - +3.7 at FF (sign-off)
+     - 0 (global route)
+     - pass
+     - 40,433 cells
+     - closure_run.rst
+   * - closure run 7
+     - bd7188a, then 13aa3ed and 08c2299, clean clone
+     - kindia_rtx
+     - whole sign-off: SIGNOFF OPEN (goals: transmit rate); every own check passes (flat setup +9.6 ps at SS)
+     - +20.3 (sign-off)
+     - 0
+     - +17.7 at FF (sign-off)
+     - 0 (global route)
+     - pass
+     - 3,711 um2 of cells, 24,493 cells
+     - closure_run.rst

@@ -12,29 +12,29 @@ one transmit descriptor per cycle when every slice has work.
 
 The routed slice is `runs/rtx_slice_routed.png`, and the IR maps of both
 rails at both levels at 1.25 times peak load are `runs/*_ir_*.png`, all from
-closure run 6.
+closure run 7.
 
 The slice is signed off: `signoff run` reads SIGNOFF PASS. The top reads
 SIGNOFF OPEN: 30 checks pass, and the goals check is open only on the
 sustained transmit rate (799.6 against 800 Mpps), which `signoff/pending`
-carries after three attempts. Of our own checks every one passes except
-flat timing, which reads 1.5 ps of negative setup slack at SS on one port
-path (see below). Both results come from closure run 6; a single
-`make signoff` of the final commit has not been run.
+carries after three attempts. Every one of our own checks passes. Both
+results come from closure run 7, the steps of `make signoff` on the final
+flow (commit 13aa3ed) and views (commit 08c2299); a single `make signoff`
+of the final commit in a clean clone has not been run.
 
 ## Targets and results
 
-Every figure below comes from closure run 6 (`runs/closure_run.rst`): both
-levels built from an empty build folder in a clean clone of commit 1cb8f83,
-which took commit a7b88db before the top's flow began, at 8 threads, then
-the hand-off views, a whole `signoff run` at each level and the own
-checks. Those are the steps of `make signoff`, run one by one so that the
-top's views and figures could be committed from the run's own layout
-before its sign-off. Slack is at SS for setup and at SS and FF for hold,
+Every figure below comes from closure run 7 (`runs/closure_run.rst`): both
+levels built from an empty build folder in a clean clone at 8 threads, the
+slice on commit bd7188a's flow and the top on commit 13aa3ed's (the slice's
+ECO ran again on 13aa3ed and came out the same), then the hand-off views,
+and, once the top's views and figures from this layout were committed
+(08c2299), `make signoff` in the same clone, which found the build up to
+date and ran a whole `signoff run` at each level and the own checks. Slack is at SS for setup and at SS and FF for hold,
 with 5% OCV derates and the SDC's uncertainty, on extracted parasitics, as
 `signoff` reads it.
 
-| target | limit | measured (closure run 6) | source | status |
+| target | limit | measured (closure run 7) | source | status |
 | --- | --- | --- | --- | --- |
 | slice setup slack at SS | no negative slack | +9.0 ps | signoff slack | met |
 | slice hold slack at SS and FF | no negative slack | +3.7 ps at FF, +6.5 ps at SS | signoff slack | met |
@@ -45,7 +45,7 @@ with 5% OCV derates and the SDC's uncertainty, on extracted parasitics, as
 | slice DRC, LVS, routing | clean | pass, 0 router markers | signoff drc, lvs, routing | met |
 | slice die area | at most 18,000 um2 | 17,646 um2 | signoff goals | met |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run` | met |
-| top setup slack at SS | no negative slack | +7.8 ps | signoff slack | met |
+| top setup slack at SS | no negative slack | +20.3 ps | signoff slack | met |
 | top hold slack at SS and FF | no negative slack | +17.7 ps at FF, +22.9 ps at SS | signoff slack | met |
 | top clock-pin slew at TT | at most 60 ps | 48.0 ps | signoff clocks | met |
 | top port-register skew | within 62.5 ps of the mean | 33.5 ps | signoff clocks | met |
@@ -62,7 +62,7 @@ with 5% OCV derates and the SDC's uncertainty, on extracted parasitics, as
 | idle standard-cell power | at most 15% of full load | 4.58 mW, 10.0% of the 45.65 mW full load (standard cells, TT) | own check | met |
 | scan shift through every chain | every bit out as sent | 12 chains | own check | met |
 | four-state reset | no control output unknown after reset | none unknown, both levels | own check | met |
-| flat timing across the hierarchy | no negative slack | setup -1.5 ps at SS on one port path (`tx_out_ready` to `tx_sent[15]`); hold +2.2 ps at FF | own check | open |
+| flat timing across the hierarchy | no negative slack | setup +9.6 ps at SS (`tx_out_ready` to `tx_sent[15]`), hold +2.2 ps at FF, both modes | own check | met |
 | clock skew at every register (our bound) | within 62.5 ps of the mean | every register of both levels within it at SS, TT and FF (flat block at SS: -51.9 to +56.5 ps) | own check | met |
 | SLVT share | at most 28% | 0.6% | own check | met |
 | testbench, both levels | every run passes | every run passes | signoff bench | met |
@@ -70,7 +70,7 @@ with 5% OCV derates and the SDC's uncertainty, on extracted parasitics, as
 | RTL coverage | 90% of lines and of branches | 100% at both levels | signoff coverage | met |
 | Murphi models | no error, under 5 minutes each | both pass (66 s and 21 s) | `make model`, commit f7eac62 | met |
 | slice cells (synthesis) | ceiling 50,000 (estimate 25,000) | 32,410 (40,433 placed) | signoff size | under the ceiling, 30% over the estimate |
-| top's own cells (synthesis) | ceiling 26,000 (estimate 13,000) | 15,456 (24,489 placed) | signoff size | under the ceiling, 19% over the estimate |
+| top's own cells (synthesis) | ceiling 26,000 (estimate 13,000) | 15,456 (24,493 placed) | signoff size | under the ceiling, 19% over the estimate |
 
 The planned size, as corrected at trial synthesis: `WINDOW` is 512, at the
 bottom of its range, so the block has 30 SRAM macros (in each slice six
@@ -83,21 +83,23 @@ plan at 1,024.
   workload (`signoff/pending`). Three attempts missed it, the last a
   work-conserving arbiter in the spine that was not adopted. What limits
   the rate is the steering buffer that the four slices share.
-- Flat timing: -1.5 ps of setup at SS (TNS -2.7 ps) from `tx_out_ready` to
-  `tx_sent[15]`. Read flat, the port budget counts from a slice register
-  near the mean of every register, and the slices' registers came out
-  about 10 ps after the top's: the tree stage allows the slices' branch 28
-  ps of routed gain (measured in closure run 5), and it gained 24 in run 6.
-  The top's own sign-off on the slice views reads +7.8 ps there. A smaller
-  allowance, or a setup margin on the top's port paths as large as the
-  offset, is the next step and has not been run.
-- Closure run 6 ran the steps of `make signoff` one by one in a clean
-  clone, and took the top's views and figures as commits before its
-  sign-off (`runs/closure_run.rst`). The final commit has not been through
-  one `make signoff` on an empty build folder.
+- Closure run 7 ran the steps of `make signoff` in a clean clone and took
+  the top's final flow, views and figures as commits on the way
+  (`runs/closure_run.rst`). The final commit has not been through one
+  `make signoff` on an empty build folder.
+- Flat timing reads port paths about 10 ps worse than the top's sign-off on
+  the slice views, since its port budgets count from a slice register near
+  the mean of every register, 9 to 11 ps after the top's own. The top's
+  ECO keeps 20 ps of setup for that (closure run 7: +20.3 ps at sign-off,
+  +9.6 ps flat); the offset itself, the slices' registers a little after
+  the top's, is not mended.
+- Hold at FF read flat is +2.2 ps on a path from a slice into the top
+  (`u_slice3` `tx_data[41]` to a `u_tx_merge` entry), against +17.7 ps in
+  the top's sign-off on the slice views.
 - Hold repair at the top's tree stage inserts 3,910 buffers since the gate
-  branches are balanced (1,368 before); routing and both ECO rounds stay
-  clean, and no limit applies, but the count is watched.
+  branches are balanced (1,368 before), and the ECO 1,734; routing and
+  both ECO rounds stay clean, and no limit applies, but the count is
+  watched.
 - Surviving mutants: slice 6, 97 (and 23, 101, proved equivalent), top 10,
   13 and 17, each with its reason in `runs/release_1_0.rst`.
 
