@@ -51,6 +51,11 @@ tried on trial copies before the next run.
      - SIGNOFF PASS (29 passed)
      - SIGNOFF OPEN: goals (transmit rate) only, 30 passed
      - none
+   * - 8
+     - 08c2299 (20:31 to 23:06, one make signoff)
+     - SIGNOFF PASS (29 passed)
+     - SIGNOFF OPEN: goals (transmit rate) only, 30 passed
+     - none
 
 Run 1
 -----
@@ -373,6 +378,38 @@ passed with run 6's figures. From the log::
 
 Run 7 is the steps of ``make signoff`` with two commits taken on the way,
 as run 6 was, not the single command.
+
+Run 8
+-----
+
+Run 8 is one ``make NUM_THREADS=8 signoff`` of commit 08c2299 in a clean
+clone with an empty build folder, started at 20:31 and finished at 23:06, with
+nothing taken on the way. Both levels came out as in run 7: the final
+DEF, netlist and extracted parasitics of both levels are byte for byte run
+7's (the SPEF but for its date; the slice's database too, while the top's
+database file differs in 958 bytes that its DEF does not show), and so are
+the top's hand-off LEF and Liberty files, which its rebuilt check compared
+with the committed ``views/``. The slice read SIGNOFF PASS (29
+checks) and the top SIGNOFF OPEN (30 checks passed, goals open on the
+transmit rate alone), with run 7's figures, and every own check passed
+with them too. From the log::
+
+    SIGNOFF PASS rtx_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN kindia_rtx (not signed off): 30 passed; open: goals; not applicable: frozen, antenna, faults
+    flat_result: func SS setup wns 9.6 tns 0.0
+    flat_result: func FF hold wns 2.2 tns 0.0
+    own checks:
+    scan_shift: PASS 12 chains on rtx_slice (build/work_v/rtx_slice/final.v), kindia_rtx (build/work_v/kindia_rtx/final.v)
+    reset_x: PASS rtx_slice kindia_rtx on synth final netlists
+    flat_timing: PASS every mode and corner without negative slack
+    slvt_share: PASS 1163 SLVT of 186225 cells (top + 4 x slice) is 0.6%, limit 28%
+    clock_slew: PASS no SDC sets a clock-path slew limit (set_max_transition -clock_path) in ...
+    clock_skew: PASS every register within 5% of its clock's period of the mean latency, rtx_slice kindia_rtx, func, corners SS TT FF
+    utilization: PASS rtx_slice 58.1%, kindia_rtx 88.0% (spine 38.7%), no limit set
+    idle_power: PASS idle 4.577 mW is 10.0% of full load 45.646 mW (standard cells, TT), limit 15%; ...
+    ir_map: PASS VDD 1.33%, VSS 1.57% at 1.25 times peak load (worst of the slice and spine paths), limit 3%
+
+The layout pictures and IR maps in ``runs/`` come from run 8.
 
 Trials on the top's skew after run 3
 ------------------------------------

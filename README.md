@@ -12,29 +12,27 @@ one transmit descriptor per cycle when every slice has work.
 
 The routed slice is `runs/rtx_slice_routed.png`, and the IR maps of both
 rails at both levels at 1.25 times peak load are `runs/*_ir_*.png`, all from
-closure run 7.
+closure run 8.
 
 The slice is signed off: `signoff run` reads SIGNOFF PASS. The top reads
 SIGNOFF OPEN: 30 checks pass, and the goals check is open only on the
 sustained transmit rate (799.6 against 800 Mpps), which `signoff/pending`
 carries after three attempts. Every one of our own checks passes. Both
-results come from closure run 7, the steps of `make signoff` on the final
-flow (commit 13aa3ed) and views (commit 08c2299); a single `make signoff`
-of the final commit in a clean clone has not been run.
+results come from closure run 8, one `make NUM_THREADS=8 signoff` of
+commit 08c2299 in a clean clone with an empty build folder.
 
 ## Targets and results
 
-Every figure below comes from closure run 7 (`runs/closure_run.rst`): both
-levels built from an empty build folder in a clean clone at 8 threads, the
-slice on commit bd7188a's flow and the top on commit 13aa3ed's (the slice's
-ECO ran again on 13aa3ed and came out the same), then the hand-off views,
-and, once the top's views and figures from this layout were committed
-(08c2299), `make signoff` in the same clone, which found the build up to
-date and ran a whole `signoff run` at each level and the own checks. Slack is at SS for setup and at SS and FF for hold,
+Every figure below comes from closure run 8 (`runs/closure_run.rst`): one
+`make NUM_THREADS=8 signoff` of commit 08c2299 in a clean clone with an
+empty build folder, which builds both levels to GDS, the hand-off views, a
+whole `signoff run` at each level and the own checks. Its layouts (DEF)
+and netlists are byte for byte those of closure run 7, from which the top's committed views and
+recorded figures came. Slack is at SS for setup and at SS and FF for hold,
 with 5% OCV derates and the SDC's uncertainty, on extracted parasitics, as
 `signoff` reads it.
 
-| target | limit | measured (closure run 7) | source | status |
+| target | limit | measured (closure run 8) | source | status |
 | --- | --- | --- | --- | --- |
 | slice setup slack at SS | no negative slack | +9.0 ps | signoff slack | met |
 | slice hold slack at SS and FF | no negative slack | +3.7 ps at FF, +6.5 ps at SS | signoff slack | met |
@@ -83,14 +81,10 @@ plan at 1,024.
   workload (`signoff/pending`). Three attempts missed it, the last a
   work-conserving arbiter in the spine that was not adopted. What limits
   the rate is the steering buffer that the four slices share.
-- Closure run 7 ran the steps of `make signoff` in a clean clone and took
-  the top's final flow, views and figures as commits on the way
-  (`runs/closure_run.rst`). The final commit has not been through one
-  `make signoff` on an empty build folder.
 - Flat timing reads port paths about 10 ps worse than the top's sign-off on
   the slice views, since its port budgets count from a slice register near
   the mean of every register, 9 to 11 ps after the top's own. The top's
-  ECO keeps 20 ps of setup for that (closure run 7: +20.3 ps at sign-off,
+  ECO keeps 20 ps of setup for that (closure run 8: +20.3 ps at sign-off,
   +9.6 ps flat); the offset itself, the slices' registers a little after
   the top's, is not mended.
 - Hold at FF read flat is +2.2 ps on a path from a slice into the top
