@@ -60,6 +60,7 @@ def seq_libs(corner, work):
 
 
 def measure(level, sdc, corner, limits, netlists, spefs, timeout, work):
+    """Slew at every clock-tree pin of one level, mode and corner: (pins over a limit, worst pin, pins read)."""
     mode = Path(sdc).stem
     log = work / f"{mode}_{corner}.log"
     env = dict(os.environ, LEVEL=level, SDC=str(sdc), CORNER=corner, SEQ_LIBS=" ".join(seq_libs(corner, work)),
@@ -71,24 +72,35 @@ def measure(level, sdc, corner, limits, netlists, spefs, timeout, work):
     output = run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/signoff_clock_slew.tcl"],
                  log, timeout, env)
     total = re.search(r"^clock_pins: (\d+)$", output, re.M)
-    pins = re.findall(r"^clock_pin: (\S+) (\S+) (\S+)$", output, re.M)
+    pins = re.findall(r"^clock_pin: (\S+) (sink|tree) (\S+) (\S+)$", output, re.M)
     if not total or int(total.group(1)) != len(pins) or not pins:
         raise Failure(f"{mode} {corner}: no clock pins read (log {log})")
     over = []
     worst = {}
-    for pin, clocks, slew in pins:
+    sinks = (0.0, "")
+    tree = (0.0, "")
+    for pin, kind, clocks, slew in pins:
         slew = float(slew)
+        if kind == "sink":
+            sinks = max(sinks, (slew, pin))
+        else:
+            tree = max(tree, (slew, pin))
         for clock in clocks.split(","):
             worst[clock] = max(worst.get(clock, 0.0), slew)
             for _, limit, limited in limits:
                 if (limited is None or clock in limited) and slew > limit:
                     over.append((slew, f"{pin} {slew:.1f} > {limit:g} ({clock})"))
     summary = ", ".join(f"{clock} worst {slew:.1f}" for clock, slew in sorted(worst.items()))
-    print(f"clock_slew: {level} {mode} {corner}: {len(pins)} clock pins, {summary}, {len(over)} over the limit")
+    judged = f"{len(over)} over the limit" if limits else "no limit set"
+    print(f"clock_slew: {level} {mode} {corner}: {len(pins)} clock pins, {summary}, {judged}")
+    if not sinks[1]:
+        raise Failure(f"{mode} {corner}: no register clock pin among the clock pins (log {log})")
+    print(f"clock_slew:   worst register or macro clock pin {sinks[1]} {sinks[0]:.1f} ps, "
+          + (f"worst pin of a buffer, inverter or gate {tree[1]} {tree[0]:.1f} ps" if tree[1] else "no buffer, inverter or gate"))
     over = [line for _, line in sorted(over, reverse=True)]
     for line in over[:20]:
         print(f"clock_slew:   {line}")
-    return [f"{mode} {corner} {line}" for line in over]
+    return [f"{mode} {corner} {line}" for line in over], max(sinks, tree), len(pins)
 
 
 def main():
@@ -106,30 +118,43 @@ def main():
         files = [Path(name) for name in arguments.sdc] if arguments.sdc else sorted(Path("constraints").glob("*.sdc"))
         if not files:
             raise Failure("no SDC files")
-        limited = {path: clock_path_limits(path) for path in files}
-        limited = {path: limits for path, limits in limited.items() if limits}
-        if not limited:
-            return f"no SDC sets a clock-path slew limit (set_max_transition -clock_path) in {' '.join(map(str, files))}"
+        limits = {path: clock_path_limits(path) for path in files}
 
         netlists = {level: final_layout(level)[0] for level in (SLICE, TOP)}
         netlists.update(item.split("=", 1) for item in arguments.netlist)
         spefs = {level: final_layout(level)[1] for level in (SLICE, TOP)}
         spefs.update(item.split("=", 1) for item in arguments.spef)
-        for level in (SLICE, TOP):
-            print(f"clock_slew: {level} from {netlists[level]}, {spefs[level]}")
-        over = []
-        for path, limits in limited.items():
-            level = path.name.split(".")[0]
+        levels = sorted({path.name.split(".")[0] for path in files})
+        for level in levels:
             if level not in (SLICE, TOP):
-                raise Failure(f"{path}: no level of that name")
-            for number, limit, clocks in limits:
+                raise Failure(f"{level}: no level of that name")
+            print(f"clock_slew: {level} from {netlists[level]}, {spefs[level]}")
+
+        # Every clock-tree pin is read in every mode and corner, whether or not
+        # a limit applies, so that the figures stand in the log
+        over = []
+        worst = (0.0, "")
+        read = 0
+        for path in files:
+            level = path.name.split(".")[0]
+            for number, limit, clocks in limits[path]:
                 print(f"clock_slew: {path}:{number} limits clock-path slew to {limit:g} ps on "
                       + (" ".join(clocks) if clocks else "every clock"))
+            if not limits[path]:
+                print(f"clock_slew: {path} sets no clock-path slew limit (set_max_transition -clock_path): figures only")
             for corner in arguments.corners:
-                over += measure(level, path, corner, limits, netlists, spefs, arguments.timeout, Path(arguments.work))
+                found, pin, count = measure(level, path, corner, limits[path], netlists, spefs,
+                                            arguments.timeout, Path(arguments.work))
+                over += found
+                worst = max(worst, (pin[0], f"{pin[1]} in {path.stem} at {corner}"))
+                read += count
         if over:
             raise Failure(f"{len(over)} clock pins over the limit, worst {over[0]}")
-        return f"every clock pin within its limit in {' '.join(map(str, limited))}, corners {' '.join(arguments.corners)}"
+        scope = f"{len(files)} modes x {len(arguments.corners)} corners, {read} pin readings, worst {worst[0]:.1f} ps at {worst[1]}"
+        if not any(limits.values()):
+            return f"no SDC sets a clock-path slew limit, nothing judged; every clock-tree pin read in {scope}"
+        return (f"every clock pin within its limit in {' '.join(str(path) for path in files if limits[path])}; "
+                f"every clock-tree pin read in {scope}")
 
     return run_check("clock_slew", body)
 

@@ -39,13 +39,21 @@ if {$level eq "kindia_rtx"} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# Pins that a clock reaches, with their worst slew
+# Pins that a clock reaches, with their worst slew, each marked as a
+# register's or macro's clock pin (sink) or a pin of the tree's buffers,
+# inverters and gates (tree)
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set sinks [get_full_name $pin] 1
+}
 set count 0
 foreach object [get_pins -hierarchical *] {
   set clocks [get_property $object clocks]
   if {$clocks eq ""} continue
   set names [lsort [lmap clock $clocks {get_name $clock}]]
-  puts [format "clock_pin: %s %s %.2f" [get_full_name $object] [join $names ,] [get_property $object slew_max]]
+  set name [get_full_name $object]
+  set kind [expr {[dict exists $sinks $name] ? "sink" : "tree"}]
+  puts [format "clock_pin: %s %s %s %.2f" $name $kind [join $names ,] [get_property $object slew_max]]
   incr count
 }
 puts "clock_pins: $count"
