@@ -131,3 +131,56 @@ Weaknesses of both, found by a cross-check on the same layouts:
   different paths.
 - 37 registers (eight unnamed ones a slice and one ring-frame bit) get
   propagated activity instead of the RTL's.
+
+Clock-tree slew on closure run 8's layouts
+==========================================
+
+The clock-slew check used to stop at "no SDC sets a clock-path slew limit"
+without reading a pin. It now reads the slew at every pin that a clock
+reaches, in every mode and at SS, TT and FF, whether or not a limit applies,
+and marks each as a register's or macro's clock pin (OpenSTA's
+``all_registers -clock_pins``) or a pin of the tree's buffers, inverters and
+gates. It judges against a ``set_max_transition -clock_path`` where an SDC
+sets one. Ours set none, so it judges nothing and passes, and says so in its
+verdict line. The run below read closure run 8's sign-off netlists and
+per-corner parasitics (``OWN_BUILD`` set to that run's build folder), with
+the check of commit 900d38a, in about 20 minutes (the copy that ran
+differed only in failing, rather than printing, where a level has no tree
+pin besides its clock pins, which does not arise here).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level (read flat at the top)
+     - register and macro clock pins, SS / TT / FF (ps)
+     - other tree pins, SS / TT / FF (ps)
+     - tree pins over 100 ps at SS
+   * - rtx_slice
+     - 35.5 / 29.6 / 27.4
+     - 177.1 / 175.7 / 179.1
+     - the four count-SRAM clock buffers' inputs (164 to 177 ps) and the
+       ``ring_clk`` root (144.6 ps)
+   * - kindia_rtx with four slices
+     - 51.7 / 48.0 / 46.3
+     - 177.1 / 175.7 / 179.1
+     - 58 pins: the slices' count-SRAM clock buffers (16), the slices' root
+       gate outputs and their first buffers (135 ps), the top's buffers
+       into each slice (137 ps on ``core_clk``, 132 ps on ``ring_clk``),
+       the top's group buffers (up to 146 ps) and its root gate outputs
+       (up to 126 ps)
+
+The clock-pin figures at TT equal the sign-off's clocks check on the same
+layouts (29.6 ps at the slice, 48.0 ps at the top), which holds those pins
+to 60 ps at TT. Inside the trees the slew is much higher. At the slice, the
+four count-SRAM clock buffers (BUFx16f) hang on the level-2 tree net
+``clknet_2_3_0_core_gclk_regs``, whose driver stands about 96 um south of
+them, so four large inputs share one long wire. Nothing limits these pins
+today: the requirements ask for this measurement where an SDC sets a
+clock-path limit, and the Liberty's 320 ps limit, which the sign-off's
+electrical check holds, is met. Setting a clock-path limit would need those
+nets buffered at both levels and another closure of both; that was not done
+and is listed as open in the README.
+
+The bad case (``tests/cases/own_checks``, a limit of 1 ps) still fails with
+"4 clock pins over the limit", and a missing parasitics file with "missing
+input".

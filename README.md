@@ -17,8 +17,9 @@ closure run 8.
 The slice is signed off: `signoff run` reads SIGNOFF PASS. The top reads
 SIGNOFF OPEN: 30 checks pass, and the goals check is open only on the
 sustained transmit rate (799.6 against 800 Mpps), which `signoff/pending`
-carries after three attempts. Every one of our own checks passes. Both
-results come from closure run 8, one `make NUM_THREADS=8 signoff` of
+carries after three attempts. Every one of our own checks passes (the
+clock-tree slew check reads its figures and judges nothing, since no SDC
+sets a clock-path limit). Both results come from closure run 8, one `make NUM_THREADS=8 signoff` of
 commit 08c2299 in a clean clone with an empty build folder.
 
 ## Targets and results
@@ -61,6 +62,7 @@ with 5% OCV derates and the SDC's uncertainty, on extracted parasitics, as
 | scan shift through every chain | every bit out as sent | 12 chains | own check | met |
 | four-state reset | no control output unknown after reset | none unknown, both levels | own check | met |
 | flat timing across the hierarchy | no negative slack | setup +9.6 ps at SS (`tx_out_ready` to `tx_sent[15]`), hold +2.2 ps at FF, both modes | own check | met |
+| clock-tree slew, every pin of both trees, each mode at SS, TT and FF | none set: no SDC limits clock-path slew, so the check reads and judges nothing | register and macro clock pins at most 51.7 ps at SS (48.0 at TT); buffer, inverter and gate pins up to 179.1 ps, 58 of them over 100 ps at SS (closure run 8's layouts, check of commit 900d38a) | own check | figures only, nothing judged (see What is open) |
 | clock skew at every register (our bound) | within 62.5 ps of the mean | every register of both levels within it at SS, TT and FF (flat block at SS: -51.9 to +56.5 ps) | own check | met |
 | SLVT share | at most 28% | 0.6% | own check | met |
 | testbench, both levels | every run passes | every run passes | signoff bench | met |
@@ -94,6 +96,14 @@ plan at 1,024.
   branches are balanced (1,368 before), and the ECO 1,734; routing and
   both ECO rounds stay clean, and no limit applies, but the count is
   watched.
+- Slew inside the clock trees: no SDC sets a clock-path slew limit, so our
+  clock-slew check reads every tree pin in each mode at SS, TT and FF and
+  judges nothing. Register and macro clock pins are within the sign-off's
+  60 ps at TT, but 58 pins of buffers, inverters and gates read over 100 ps
+  at SS, worst 177 ps at each slice's four count-SRAM clock buffers, which
+  share a level-2 tree net with a driver about 96 um away
+  (`runs/own_checks.rst`). A clock-path limit would need those nets
+  buffered at both levels and another closure; not done.
 - Surviving mutants: slice 6, 97 (and 23, 101, proved equivalent), top 10,
   13 and 17, each with its reason in `runs/release_1_0.rst`.
 
