@@ -411,6 +411,37 @@ with them too. From the log::
 
 The layout pictures and IR maps in ``runs/`` come from run 8.
 
+Run 9
+-----
+
+Run 9 is one ``make NUM_THREADS=8 signoff`` of commit 94e1737 in a clean
+clone with an empty build folder, started at 00:22 and finished at 03:17
+(the CI run of the same commit shared the machine for its first 15
+minutes). Against run 8 it changes only the own clock-slew check, which now
+reads every clock-tree pin in each mode at SS, TT and FF where it used to
+stop for want of a clock-path limit, and the records. The final DEF and
+netlist of both levels are byte for byte run 8's, so every sign-off figure
+is run 8's. From the log::
+
+    SIGNOFF PASS rtx_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN kindia_rtx (not signed off): 30 passed; open: goals; not applicable: frozen, antenna, faults
+    flat_result: func SS setup wns 9.6 tns 0.0
+    flat_result: func FF hold wns 2.2 tns 0.0
+    flat_result: shift SS setup wns 1067.5 tns 0.0
+    scan_shift: PASS 12 chains on rtx_slice (build/work_v/rtx_slice/final.v), kindia_rtx (build/work_v/kindia_rtx/final.v)
+    reset_x: PASS rtx_slice kindia_rtx on synth final netlists
+    flat_timing: PASS every mode and corner without negative slack
+    slvt_share: PASS 1163 SLVT of 186225 cells (top + 4 x slice) is 0.6%, limit 28%
+    clock_slew: PASS no SDC sets a clock-path slew limit, nothing judged; every clock-tree pin read in 4 modes x 3 corners, 276180 pin readings, worst 179.1 ps at u_slice3/clkbuf_sram_u_core_u_count_g_bank__1___u_ram_low_u_macro/A in kindia_rtx.shift at FF
+    clock_skew: PASS every register within 5% of its clock's period of the mean latency, rtx_slice kindia_rtx, func, corners SS TT FF
+    utilization: PASS rtx_slice 58.1%, kindia_rtx 88.0% (spine 38.7%), no limit set
+    idle_power: PASS idle 4.577 mW is 10.0% of full load 45.646 mW (standard cells, TT), limit 15%; ...
+    ir_map: PASS VDD 1.33%, VSS 1.57% at 1.25 times peak load (worst of the slice and spine paths), limit 3%
+
+The clock-slew check's figures by level and corner, and what the tree pins
+over 100 ps are, stand in ``runs/own_checks.rst`` (section Clock-tree slew
+on closure run 8's layouts); run 9 read the same figures.
+
 Trials on the top's skew after run 3
 ------------------------------------
 

@@ -471,3 +471,25 @@ unless the row says global route.
      - pass
      - 3,711 um2 of cells, 24,493 cells
      - closure_run.rst
+   * - closure run 9
+     - 94e1737, clean clone, one make signoff
+     - rtx_slice
+     - whole sign-off: SIGNOFF PASS (as run 8, byte for byte)
+     - +9.0 (sign-off)
+     - 0
+     - +3.7 at FF (sign-off)
+     - 0 (global route)
+     - pass
+     - 40,433 cells
+     - closure_run.rst
+   * - closure run 9
+     - 94e1737, clean clone, one make signoff
+     - kindia_rtx
+     - whole sign-off: SIGNOFF OPEN (goals: transmit rate); every own check passes, the clock-tree slew check with figures only (as run 8, byte for byte)
+     - +20.3 (sign-off)
+     - 0
+     - +17.7 at FF (sign-off)
+     - 0 (global route)
+     - pass
+     - 3,711 um2 of cells, 24,493 cells
+     - closure_run.rst

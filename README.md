@@ -12,28 +12,29 @@ one transmit descriptor per cycle when every slice has work.
 
 The routed slice is `runs/rtx_slice_routed.png`, and the IR maps of both
 rails at both levels at 1.25 times peak load are `runs/*_ir_*.png`, all from
-closure run 8.
+closure run 8, whose layouts closure run 9 repeated byte for byte.
 
 The slice is signed off: `signoff run` reads SIGNOFF PASS. The top reads
 SIGNOFF OPEN: 30 checks pass, and the goals check is open only on the
 sustained transmit rate (799.6 against 800 Mpps), which `signoff/pending`
 carries after three attempts. Every one of our own checks passes (the
 clock-tree slew check reads its figures and judges nothing, since no SDC
-sets a clock-path limit). Both results come from closure run 8, one `make NUM_THREADS=8 signoff` of
-commit 08c2299 in a clean clone with an empty build folder.
+sets a clock-path limit). Both results come from closure run 9, one
+`make NUM_THREADS=8 signoff` of commit 94e1737 in a clean clone with an
+empty build folder.
 
 ## Targets and results
 
-Every figure below comes from closure run 8 (`runs/closure_run.rst`): one
-`make NUM_THREADS=8 signoff` of commit 08c2299 in a clean clone with an
+Every figure below comes from closure run 9 (`runs/closure_run.rst`): one
+`make NUM_THREADS=8 signoff` of commit 94e1737 in a clean clone with an
 empty build folder, which builds both levels to GDS, the hand-off views, a
 whole `signoff run` at each level and the own checks. Its layouts (DEF)
-and netlists are byte for byte those of closure run 7, from which the top's committed views and
-recorded figures came. Slack is at SS for setup and at SS and FF for hold,
+and netlists are byte for byte those of closure runs 7 and 8; the top's
+committed views and recorded figures came from run 7. Slack is at SS for setup and at SS and FF for hold,
 with 5% OCV derates and the SDC's uncertainty, on extracted parasitics, as
 `signoff` reads it.
 
-| target | limit | measured (closure run 8) | source | status |
+| target | limit | measured (closure run 9) | source | status |
 | --- | --- | --- | --- | --- |
 | slice setup slack at SS | no negative slack | +9.0 ps | signoff slack | met |
 | slice hold slack at SS and FF | no negative slack | +3.7 ps at FF, +6.5 ps at SS | signoff slack | met |
@@ -62,7 +63,7 @@ with 5% OCV derates and the SDC's uncertainty, on extracted parasitics, as
 | scan shift through every chain | every bit out as sent | 12 chains | own check | met |
 | four-state reset | no control output unknown after reset | none unknown, both levels | own check | met |
 | flat timing across the hierarchy | no negative slack | setup +9.6 ps at SS (`tx_out_ready` to `tx_sent[15]`), hold +2.2 ps at FF, both modes | own check | met |
-| clock-tree slew, every pin of both trees, each mode at SS, TT and FF | none set: no SDC limits clock-path slew, so the check reads and judges nothing | register and macro clock pins at most 51.7 ps at SS (48.0 at TT); buffer, inverter and gate pins up to 179.1 ps, 58 of them over 100 ps at SS (closure run 8's layouts, check of commit 900d38a) | own check | figures only, nothing judged (see What is open) |
+| clock-tree slew, every pin of both trees, each mode at SS, TT and FF | none set: no SDC limits clock-path slew, so the check reads and judges nothing | register and macro clock pins at most 51.7 ps at SS (48.0 at TT); buffer, inverter and gate pins up to 179.1 ps, 58 of them over 100 ps at SS (closure run 9) | own check | figures only, nothing judged (see What is open) |
 | clock skew at every register (our bound) | within 62.5 ps of the mean | every register of both levels within it at SS, TT and FF (flat block at SS: -51.9 to +56.5 ps) | own check | met |
 | SLVT share | at most 28% | 0.6% | own check | met |
 | testbench, both levels | every run passes | every run passes | signoff bench | met |
@@ -86,7 +87,7 @@ plan at 1,024.
 - Flat timing reads port paths about 10 ps worse than the top's sign-off on
   the slice views, since its port budgets count from a slice register near
   the mean of every register, 9 to 11 ps after the top's own. The top's
-  ECO keeps 20 ps of setup for that (closure run 8: +20.3 ps at sign-off,
+  ECO keeps 20 ps of setup for that (closure run 9: +20.3 ps at sign-off,
   +9.6 ps flat); the offset itself, the slices' registers a little after
   the top's, is not mended.
 - Hold at FF read flat is +2.2 ps on a path from a slice into the top
