@@ -1,9 +1,13 @@
-// Op scheduler and op tracking. At most one transmit operation starts in any
-// four consecutive cycles, a replay or failed report ahead of a new packet,
-// and each start takes a transmit credit. A new packet or replay holds one of
+// Op scheduler and op tracking. A transmit operation (a replay or failed
+// report ahead of a new packet) starts when the slice holds four cycles of
+// start allowance and a transmit credit, and never in the cycle after another
+// start. The allowance gains a cycle each cycle up to LEAD_LIMIT, so the
+// long-run rate stays one start in four cycles, while a slice that fell
+// behind makes up to four starts back. A new packet or replay holds one of
 // four op slots while it waits for its path-quality row and count row. We
-// select the slots in order and at most one in four cycles, so that each op
-// writes its count row, in the cycle after its pick, before the next one sums.
+// select the slots in order, at most one every other cycle, and an op on the
+// count row of the op selected just before it waits four cycles from that
+// selection, so that the earlier op's count write reaches its row holder.
 
 module rtx_slice_ops (
   input          clk,
@@ -80,8 +84,10 @@ module rtx_slice_ops (
   reg [1:0]   rsp_ptr;
   reg [1:0]   sum_ptr;
 
-  reg [1:0]  start_wait;
-  reg [1:0]  sum_wait;
+  reg [4:0]  start_lead;
+  reg        start_recent;
+  reg [1:0]  sum_age;
+  reg [8:0]  sum_last_dest;
   reg [2:0]  tx_credits;
   reg        req_valid;
   reg [8:0]  req_dest;
@@ -106,6 +112,8 @@ module rtx_slice_ops (
   wire [15:0] op_handle;
   wire [3:0]  op_old_path;
   wire [2:0]  op_retry;
+  wire        started;
+  wire        sum_open;
   wire        sum_go;
   wire [127:0] sum_scores;
   wire        pick_valid;
@@ -127,7 +135,7 @@ module rtx_slice_ops (
 
   // Start decision
   assign write_clear = write_valid & slot_replay[write_slot];
-  assign can_start = ready & (start_wait == 2'd0) & (tx_credits != 3'd0);
+  assign can_start = ready & (start_lead >= 5'd4) & ~start_recent & (tx_credits != 3'd0);
   assign slot_free = ~slot_valid[alloc_ptr];
   assign start_replay = can_start & offer_replay & slot_free;
   assign start_failed = can_start & offer_failed & inject_free & ~failed_valid;
@@ -158,22 +166,29 @@ module rtx_slice_ops (
   assign nack_event = (start_replay | start_failed) & ~offer_timeout;
   assign timeout_event = (start_replay | start_failed) & offer_timeout;
 
+  // Start allowance, in cycles. Twenty keeps up to four missed starts.
+  localparam LEAD_LIMIT = 5'd20;
+
+  assign started = start_op | start_failed;
+
   always @(posedge clk) begin
     if (rst) begin
-      start_wait <= 2'd0;
+      start_lead <= LEAD_LIMIT;
+      start_recent <= 1'b0;
       tx_credits <= 3'd6;
     end
     else begin
-      if (start_op | start_failed) begin
-        start_wait <= 2'd3;
+      start_recent <= started;
+      if (started) begin
+        start_lead <= start_lead - 5'd3;
       end
-      else if (start_wait != 2'd0) begin
-        start_wait <= start_wait - 2'd1;
+      else if (start_lead != LEAD_LIMIT) begin
+        start_lead <= start_lead + 5'd1;
       end
-      if (tx_credit & ~(start_op | start_failed)) begin
+      if (tx_credit & ~started) begin
         tx_credits <= tx_credits + 3'd1;
       end
-      else if (~tx_credit & (start_op | start_failed)) begin
+      else if (~tx_credit & started) begin
         tx_credits <= tx_credits - 3'd1;
       end
     end
@@ -262,19 +277,27 @@ module rtx_slice_ops (
 
   // Selection in slot order
   assign sum_slot = sum_ptr;
-  assign sum_go = slot_valid[sum_ptr] & ~slot_summed[sum_ptr] & row_ready[sum_ptr] & (sum_wait == 2'd0) &
+  assign sum_open = (sum_age == 2'd3) | ((sum_age != 2'd0) & (slot_dest[sum_ptr] != sum_last_dest));
+  assign sum_go = slot_valid[sum_ptr] & ~slot_summed[sum_ptr] & row_ready[sum_ptr] & sum_open &
                   (slot_scored[sum_ptr] | (pq_rsp_valid & (rsp_ptr == sum_ptr)));
   assign sum_scores = slot_scored[sum_ptr] ? slot_score[sum_ptr] : pq_rsp_data;
 
+  // Cycles since the last selection, less one, held at 3
   always @(posedge clk) begin
     if (rst) begin
-      sum_wait <= 2'd0;
+      sum_age <= 2'd3;
     end
     else if (sum_go) begin
-      sum_wait <= 2'd3;
+      sum_age <= 2'd0;
     end
-    else if (sum_wait != 2'd0) begin
-      sum_wait <= sum_wait - 2'd1;
+    else if (sum_age != 2'd3) begin
+      sum_age <= sum_age + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sum_go) begin
+      sum_last_dest <= slot_dest[sum_ptr];
     end
   end
 
@@ -385,6 +408,6 @@ module rtx_slice_ops (
                      (slot_valid[3] & slot_replay[3] & (slot_psn[3] == query_psn));
 
   assign busy = (|slot_valid) | failed_valid | out_valid | req_valid | write_valid |
-                (start_wait != 2'd0) | (sum_wait != 2'd0);
+                (start_lead != LEAD_LIMIT) | (sum_age != 2'd3);
 
 endmodule
