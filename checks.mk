@@ -1,6 +1,6 @@
 # Checks outside the flow: models and the testbench
 
-.PHONY: model bench
+.PHONY: model bench rate
 
 # Murphi models of the message protocol and the slice pipeline (not in CI)
 model:
@@ -9,3 +9,7 @@ model:
 # Every run of the top-level testbench on the RTL
 bench:
 	tb/run.sh
+
+# Lost transmit cycles by cause on the workload, seeds 1 to 12, each at 800 Mpps
+rate:
+	tests/rate/run.sh

@@ -253,8 +253,8 @@ no part in the change worked cases through it in the same way.
        12 seeds from 799.38 to 799.72 Mpps but reached 800 on no seed, so
        it was not kept either. The other lost starts find the steering
        buffer full (A3). The goal stays at 800.
-     - ``test=workload`` (``FIGURE tx_mpps``)
-     - open: 799.6 Mpps
+     - ``test=workload`` (``FIGURE tx_mpps``), ``make rate``
+     - fixed in release 1.1 by the start allowance (C1 below): 800.0 Mpps
    * - A2
      - The 16-entry oldest-eligible selection feeds the steering register
        and the credit counters in one cycle. Alone, synthesized and placed
@@ -364,3 +364,110 @@ the adopted design. The RTL, specification and testbench stay as they were.
      - minor
      - Reword the section.
      - trial not adopted
+
+
+Review of the start allowance
+-----------------------------
+
+Release 1.1 replaced the slice's one start in any four cycles with a start
+allowance of 20 cycles and selections every other cycle, four cycles apart
+on one count row (specification, section Start allowance and selection). The
+changed sections went to one reviewer who had only the requirements and the
+specification, and who worked a replay run on one slice, a full window, an
+incast row, samples at their maximum rate, each reset in mid-traffic with a
+catch-up pending, the latencies and the peak-load budgets through them. The
+latencies (15 and 18 cycles), the sample rule (17 cycles), the per-queue-pair
+order, the bank budgets over a long stretch and the resets showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - C1
+     - Samples at their maximum rate and every slice on its own
+       destinations: no answer is shared, so the 200 to 400 grants per
+       window that fill reservations cost are never made up, and the block
+       would give about 775 to 787 Mpps.
+     - serious
+     - Not fixed. The allowance recovers starts that a late answer delayed,
+       not grants that the bus never made. A fill that never takes a grant
+       needs samples to be dropped, which the testbench's score model does
+       not allow, and a second answer path is a port change. The
+       specification states the dependence on shared rows.
+     - none: the testbench has no workload without shared rows
+     - open
+   * - C2
+     - Row X moves from the pending-delta register to the write buffer, an
+       op writes X, and an op on X selected four cycles later reads the
+       buffer's copy without the first op's increment.
+     - moderate
+     - No change to the design: an op write replaces the pending-delta copy
+       and empties the write buffer of its row, and the specification now
+       says so.
+     - ``tests/count_row`` (this sequence, and random runs against a
+       reference count)
+     - documented
+   * - C3
+     - The pipeline model had one count row and no select pipeline, so it
+       could not see the new spacing.
+     - moderate
+     - The model now has two rows, the select stages and the allowance.
+     - ``make model``
+     - fixed
+   * - C4
+     - The interface document still said that a descriptor behind a replay
+       starts four or more cycles later, and that one destination's
+       operations meet in consecutive cycles.
+     - moderate
+     - Two or more cycles, and selections on one destination at least four
+       cycles apart.
+     - documents
+     - fixed
+   * - C5
+     - The count bank's port order was not written down, and a holder read
+       that won over a late op write would miss the increment.
+     - moderate
+     - The specification gives the order: walk, op write, holder read,
+       buffer write, pending-row load, flush.
+     - ``tests/count_row``
+     - documented
+   * - C6
+     - Four starts in eight cycles with one free transmit credit would
+       overrun the merge queue if a start did not take its credit at once.
+     - moderate
+     - A start takes its credit, as before, and the specification says so.
+     - ``test=workload``, ``test=random`` (``tx_out`` held low)
+     - documented
+   * - C7
+     - Two readings of the allowance update (gain before or after the cap)
+       give nine or eight starts in 17 cycles.
+     - minor
+     - The update is given as ``A = min(20, A + 1 - 4s)``.
+     - documents
+     - fixed
+   * - C8
+     - "At most four more than n/4" fails at n = 21, where ten starts fit.
+     - minor
+     - At most four more than ``ceil(n/4)``.
+     - documents
+     - fixed
+   * - C9
+     - Nothing said that the allowance refills while the root gate is
+       closed, so a burst after idle could be shorter.
+     - minor
+     - The slice keeps its root gate open until the allowance is full.
+     - ``test=idle``, ``test=latency`` from idle
+     - documented
+   * - C10
+     - The interface stated the start bound as if it held at ``tx_out``,
+       where one slice's descriptors can leave back to back.
+     - minor
+     - The bound is stated for starts inside the slice.
+     - documents
+     - fixed

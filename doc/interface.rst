@@ -263,10 +263,15 @@ Replay
    the new path's rises by one.
 
 Transmit order
-   Replays go before new packets. Each slice starts at most one transmit
-   operation (new, replay or failed) in any four consecutive cycles, and the
-   four slices share ``tx_out`` round-robin, so the block sends one
-   descriptor per cycle when every slice has work.
+   Replays go before new packets. Inside the slice, operations (new, replay
+   or failed) start at one in four cycles over any long stretch, never in
+   two consecutive cycles, and at most ``min(ceil(n/2), floor((n + 19)/4))``
+   in any ``n`` consecutive cycles, so a slice that was held up makes up to
+   four starts back. The four slices share ``tx_out`` round-robin, so the
+   block sends one descriptor per cycle when every slice has work. At
+   ``tx_out`` only each slice's order is given: one slice's descriptors can
+   leave in consecutive cycles, for example from a full merge queue when
+   ``tx_out_ready`` rises.
 
 Path-quality table
 ------------------
@@ -362,7 +367,7 @@ Where requests meet
      - a replay (or a failed report) and a new descriptor ready at the same
        start
      - the replay or failed report starts first. The descriptor waits for
-       the next start, four or more cycles later
+       the next start, two or more cycles later
    * - ``tx_out``
      - several slices with a descriptor ready
      - one descriptor per cycle, the slices served round-robin. Each slice's
@@ -379,9 +384,10 @@ Where requests meet
        message behind it, for any slice. With the buffer full,
        ``fb_in_ready`` falls
    * - same count row
-     - operations of one slice on one destination in consecutive cycles
+     - operations of one slice on one destination started close together
      - every update is applied exactly once, in order. Each selection sees
-       the counts left by every operation that started before it
+       the counts left by every operation that started before it. Two
+       selections on one destination are at least four cycles apart
    * - same path-table row
      - a slice read and a sample update of that row close together
      - a descriptor taken from ``desc_in`` 16 or more cycles after the

@@ -50,10 +50,12 @@ asks for the destination's scores, selects a new path with the old one
 masked, moves the count from the old path to the new one, rewrites the entry
 and sends a replay descriptor.
 
-Each slice starts at most one transmit operation (new packet, replay or
-failed report) in any four consecutive cycles, and replays go first. This is
-a rate limit and not a fixed slot, so a lone descriptor never waits for its
-phase.
+Each slice starts transmit operations (new packet, replay or failed report)
+at one in four cycles over any long stretch, and replays go first. The limit
+is an allowance that the slice earns a cycle at a time, not a fixed slot. A
+lone descriptor never waits for its phase, and a slice that fell behind,
+for example because a path-quality answer came late, makes up to four starts
+back at one every other cycle (section Start allowance and selection).
 
 Levels, clocks and modes
 ------------------------
@@ -278,7 +280,7 @@ Intake
 ~~~~~~
 
 The intake holds four descriptors, one per credit. An operation starts when
-the rate limit allows one and a transmit credit is free. A waiting replay
+the start allowance allows one and a transmit credit is free. A waiting replay
 goes first, and a new descriptor starts only while ``next - base`` is below
 ``WINDOW``. The descriptor then gets the 16-bit slice PSN ``next``, and
 ``psn mod WINDOW`` indexes every table. A descriptor waits, and holds its
@@ -295,6 +297,46 @@ with every earlier operation still in the count pipeline, and operations
 finish selection in the order in which they started. Without this, two
 packets of one queue pair to one destination could read the same stale row,
 both take path 0 at a count of 254, and wrap it.
+
+Start allowance and selection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice counts its start allowance ``A`` in cycles, from 0 to 20. An
+operation starts only with ``A`` at least four and never in the cycle after
+another start, and each edge sets ``A`` to ``min(20, A + 1 - 4s)``, where
+``s`` is 1 for a start. A start also takes a transmit credit at once, so the
+operations in flight and the slice's merge queue entries never exceed six. A slice that starts
+whenever it can therefore starts once in four cycles, as release 1.0 did. A
+slice that could not start, because every op slot waited for an answer or
+its intake was empty, keeps the allowance it did not spend, and then starts
+every other cycle until it has caught up. Twenty cycles keep four missed
+starts. The allowance is 20 after reset, and the slice keeps its root gate
+open (section Clock gating) until the allowance is back at 20, so it is full
+after idle too. A lone descriptor starts at once and the latencies do not
+change. In any ``n`` consecutive cycles a slice starts at most
+``min(ceil(n/2), floor((n + 19)/4))`` operations, which is at most four
+more than ``ceil(n/4)`` and two in any four cycles.
+
+Operations are selected in slot order, at most one every other cycle. An
+operation whose destination is that of the operation selected just before it
+waits until four cycles after that selection. The reason is the count row.
+Selection at edge ``t`` registers the sums at ``t+1`` and the group minima at
+``t+2``, the pick loads the transmit register and the write stage at
+``t+3``, and the count write in that cycle reaches every row holder at its
+end. An operation on the same row selected before ``t+4`` would read the row
+without the earlier operation's increment. Operations on different rows do
+not meet in the count table, because each holder snoops only its own row
+and the pending-delta register and write buffer are per bank and row. An op
+write to the row in the pending-delta register replaces that copy and leaves
+it clean, and one to the row in the write buffer empties the buffer, since
+the written row already holds their decrements. Each count bank serves one
+access per cycle in the order walk, op write, holder read, buffer write,
+pending-row load and flush, and a read that loses waits for the next cycle,
+so an op write always reaches the holders at the end of its own cycle.
+Comparing with the last selection alone is enough, because two selections
+are at least two cycles apart. One queue pair streaming to one destination
+therefore still selects once in four cycles, and catch-up comes from
+operations on different destinations.
 
 PSN tracking table
 ~~~~~~~~~~~~~~~~~~
@@ -494,7 +536,8 @@ Transmit output
 ~~~~~~~~~~~~~~~
 
 The transmit register sends one descriptor of 66 bits to the spine, once for
-each operation, while the slice holds a transmit credit. The slice starts
+each operation and at most every other cycle, while the slice holds a
+transmit credit. The slice starts
 with six, the depth of its merge queue in the spine. The slice keeps four
 op slots, so at most four path-table requests are open at once. The
 send-time counter runs on the gated clock and stops only while the root gate
@@ -573,9 +616,9 @@ cycles. Samples that come sooner are dropped and counted, and so are samples
 that arrive while the two-entry update buffer is full. The fill read of an
 update waits for a cycle in which no grant uses its bank, and takes the bank
 ahead of slice reads only after three cycles of waiting or when another
-sample waits behind it. At peak load the response bus answers exactly the
-one request per cycle that four slices make, so a grant lost to a fill is
-never made up. The bounded wait still puts every accepted sample in the
+sample waits behind it. At peak load the response bus must answer one
+request per cycle on average, so a grant lost to a fill is made up only by
+a grant that answers two slices at once (section Throughput). The bounded wait still puts every accepted sample in the
 cache within 17 cycles of its ``fb_in`` transfer. The worst case has every
 cache way dirty and every grant on the fill's bank: the sample waits for the
 one ahead of it (6 cycles), forces a write-back (1), allocates (2), waits out
@@ -703,7 +746,12 @@ Every macro is single-port, so a bank offers four accesses in four cycles.
      - update: 0 or 1 read, 1 write-back
      - 4 reads and up to 2 for the update, 6 of 8
 
-The peak totals take half an operation of each kind. The PSN table's
+The peak totals take half an operation of each kind over a long stretch.
+A slice that catches up, or starts with a full allowance, runs at most nine
+operations in 17 cycles at one every other cycle. Its count bank then
+carries an op write and a holder read in every two cycles when all nine go
+to one bank, and retirement loads and flushes wait for the burst to end. The
+average rates, and with them the peak-load power, do not change. The PSN table's
 retirement read counts half a retirement per four cycles, one per new packet.
 The count table needs two accesses per operation and two more when a
 retirement flushes the pending delta to another row. A hot destination puts
@@ -716,24 +764,45 @@ without the bank.
 Throughput
 ----------
 
-Each slice starts one transmit operation in four cycles, so four slices give
-one per cycle, or 800 Mpps at 800 MHz. The block reaches it when the offered
-load keeps every slice busy, which means that at every start each slice has
-a descriptor in its intake or a replay queued, a free transmit credit and
-room in its window, and ``tx_out_ready`` is high. Queue pairs that rotate over
-the four slices do this. A transmit credit is held about 13 cycles from the
-start that takes it to its return, and an op slot about 9, against 16 cycles
-for four credits and 12 for three slots at one start in four. That left
-about three cycles for the jitter of arbitration, and the workload lost
-starts to it, so a slice has four op slots and six transmit credits. A start
-that is late is never made up, because the rate limit allows no catch-up.
-The workload run at commit d909dec measures 799.6 Mpps at seed 1 and 799.7
-and 799.8 at seeds 2 and 3, a few starts in 12,000 cycles short of the 800 of
-one per cycle, and this miss is on the pending list. Random QP hashes leave a
-slice idle now and then, and a lost start is not made up, so such a load
-gives less than 800 Mpps (``test=random`` gave 750.7 Mpps in the whole
-sign-off runs at commit 6de36d6). The specification's figure is the workload
-run's.
+Each slice starts one transmit operation in four cycles over any long
+stretch, so four slices give one per cycle, or 800 Mpps at 800 MHz. The block
+reaches it when the offered load keeps every slice busy, which means that
+each slice has a descriptor in its intake or a replay queued, a free transmit
+credit and room in its window, and ``tx_out_ready`` is high. Queue pairs that
+rotate over the four slices do this.
+
+At that load every stage from intake to ``tx_out`` runs at its capacity on
+average: the slices' starts, the path-quality response bus at one answer a
+cycle and the merge at one descriptor a cycle. In release 1.0 a slice could
+start at most once in any four cycles, so a start that came late was lost
+for good. We counted the lost cycles on the workload with a probe around the
+testbench (``make rate``, runs table, release 1.1 record). On 12 seeds the
+release 1.0 RTL left ``tx_out`` idle 3 to 31 cycles of the 12,700-cycle
+window (798.1 to 799.8 Mpps). Almost every lost start followed a path-quality
+answer that came a cycle or more late, because the response bus was
+answering another slice. The selection then waited, the op slots filled
+behind it, and the next start slipped. The steering buffer cost a few
+cycles on some seeds and the merge none.
+
+The start allowance (section Start allowance and selection) keeps the
+long-run rate and removes the loss. A slice whose answer came late keeps the
+starts it missed and makes them up at one every other cycle, and its
+requests wait in the spine's queue, so the response bus is rarely idle for
+want of a request. The bus still loses 200 to 400 cycles a window in which
+every waiting head is on a bank that a score fill has reserved, and it gains
+about as many from answers shared by slices waiting on one row. The rate therefore
+rests on those shared answers. Traffic in which the slices never share a
+destination row, with samples at their maximum rate, gets none, and we
+estimate from the reserved-bank cycles that it would give about 775 to 787
+Mpps. No run measures that, because the testbench has no such workload.
+Removing the loss needs a fill that never takes a cycle from a waiting head
+or a second answer path, and neither is in this release. With the
+allowance, the workload reads 800.0 Mpps on seeds 1 to 24 with no idle
+``tx_out`` cycle in the window, and random QP hashes give 747 to 784 Mpps on
+the seeds of 1 to 12 that pass (741 to 761 before), since a slice left idle
+by the hash can now catch up. The allowance of 20 cycles is the smallest that we measured with no
+lost cycle on seeds 1 to 12, and seeds 13 to 24 were run only after it was
+chosen.
 
 Latency
 -------
