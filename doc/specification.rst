@@ -1297,12 +1297,13 @@ limit of 300 s each. They are not part of CI.
    * - messages
      - window 2, PSN space 4, 2 paths, retry limit 1, 2 messages in flight
      - 4,039,092
-     - 63 s
+     - 80 s
      - no error, every cover reached, empty window reachable from every state
    * - pipeline
-     - window 2, 3 paths, counts saturating at 1 in 2-bit lanes, retry limit 2, one count row
-     - 11,668
-     - 19 s
+     - window 2, 3 paths, counts saturating at 1 in 2-bit lanes, retry limit 1, two count rows
+       (one per bank), start allowance of 12 cycles, the select pipeline at its full depth
+     - 262,084
+     - 157 s
      - no error, every cover reached, empty window reachable from every state
 
 The messages model checks ownership of each table slot, that a replay
@@ -1313,15 +1314,26 @@ was reported lost, the path counts, and deadlock. The pipeline model checks
 the count rows against the PSN table with the pending decrements applied,
 saturation and underflow, the compare-table wait, the replay-pending bit,
 that the base never passes a PSN in flight, and that the scan reads only
-written entries.
+written entries. Since release 1.1 it also steps the start allowance and the
+selection spacing as the RTL does, with no forwarding from the two select
+stages, and its covers show two selections two cycles apart on different
+rows, an operation held for the count write on its row, and a start on a
+part-spent allowance. A copy without the same-row wait fails "no count past
+the mask" within 249 states: two descriptors for one destination start two
+cycles apart, both read the row before the first one's write and take the
+same path. ``tests/count_row`` turns that case into a unit test of the count
+table, and the testbench's ``test=hotrow`` fails on an RTL copy without the
+wait (run record of release 1.1).
 
 Larger models ran past the limit undecided and were cut down to these sizes
-(messages at retry limit 2 and pipeline at window 3 both passed 280 s). The
-models leave out path scores and the path table, more than one destination
-and PSN bank, queue pairs, send times (a timeout may fire at any time for an
-eligible PSN), the four-cycle start rate (operations may start in any cycle,
-which covers every timing the rate limit allows), credits, counters, the
-ring, resets, clock gating and scan. Liveness is checked as reachability of
+(messages at retry limit 2 and pipeline at window 3 both passed 280 s; the
+pipeline at retry limit 2 and the allowance at 20 cycles ran past 300 s,
+and at 16 cycles it passed in about four minutes). The models leave out
+path scores and the path table, more than two destinations and one PSN bank,
+queue pairs, send times (a timeout may fire at any time for an eligible
+PSN), the order and latency of path-table answers (scores may come in any
+cycle), the change of the pending-delta row and the write buffer, credits
+and op slots, counters, the ring, resets, clock gating and scan. Liveness is checked as reachability of
 an empty window, not as a fairness property.
 
 Each model was also run on one-line faults in scratch copies: a missing

@@ -53,6 +53,9 @@ for model in "$@"; do
     if [ $rc -eq 124 ]; then
         echo "FAIL: $name ran past $limit s, undecided"
         status=1
+    elif [ -z "$states" ] || [ "${states%% *}" -eq 0 ]; then
+        echo "FAIL: $name explored no state ($out/$name.log)"
+        status=1
     elif [ $rc -ne 0 ] || ! grep -q 'No error found' "$out/$name.log"; then
         awk '/error trace for the error/ { found = 1; next } found && NF { print; exit }' "$out/$name.log"
         echo "FAIL: $name: $states ($seconds s wall), exit $rc, trace in $out/$name.log"

@@ -1,33 +1,52 @@
 -- Slice pipeline, stepped one clock cycle per rule. Descriptors, feedback,
 -- path-table responses and timeouts are free inputs in every cycle, and the
 -- tables and stages below change the way the RTL changes them at the edge.
--- There is one destination, so every operation meets on one count row, and
--- a path whose count reaches COUNT_MASK is masked as a count of 255 is.
+-- Two destinations, one in each count bank, give two count rows, and a path
+-- whose count reaches COUNT_MASK is masked as a count of 255 is.
+--
+-- Left out are path scores (the least count wins, the lowest path on a tie),
+-- transmit credits, the four op slots (never all in use at this window), the
+-- second PSN bank, the order and latency of path-table answers (scores may
+-- come in any cycle), the holder read's turn at the count port (a holder
+-- takes its row at the start, which gives the same value), a change of
+-- pending row (each row keeps its own pending delta), the read_held cycle of
+-- the replay engine, and the wait of a failed report for the inject path.
+-- The retry limit is 1, because a limit of 2 triples the states and the
+-- liveness check then runs far past five minutes. The start allowance is
+-- held to 12 cycles, against the RTL's 20: 16 passes in about four minutes
+-- and 20 in just over five.
 
 const
   WINDOW: 2;
   PSN_SPACE: 4;
   PATHS: 3;
+  DESTS: 2;
   COUNT_MASK: 1;
-  RETRY_LIMIT: 2;
+  RETRY_LIMIT: 1;
   REPLAY_DEPTH: 2;
   RETIRE_DEPTH: 2;
   WAITING: 2;
+  LEAD_LIMIT: 12;
+  START_COST: 4;
 
 type
   Psn: 0..PSN_SPACE-1;
   Slot: 0..WINDOW-1;
   Path: 0..PATHS-1;
+  Dest: 0..DESTS-1;
   Retry: 0..RETRY_LIMIT;
   Count: 0..3;
   Delta: 0..WINDOW;
   Signed: -4..4;
+  Age: 0..3;
+  Lead: 0..LEAD_LIMIT;
   OpKind: enum {New, Replay};
   Feedback: enum {None, Ack, Sack, Nack};
   Row: array [Path] of Count;
 
   Entry: record
     handle: Psn;
+    dest: Dest;
     path: Path;
     retry: Retry;
   end;
@@ -36,18 +55,26 @@ type
     kind: OpKind;
     psn: Psn;
     handle: Psn;
+    dest: Dest;
     old_path: Path;
     retry: Retry;
     row: Row;
   end;
 
-  Write: record
+  Selected: record
     kind: OpKind;
     psn: Psn;
     handle: Psn;
+    dest: Dest;
     path: Path;
     old_path: Path;
     retry: Retry;
+  end;
+
+  Offer: record
+    psn: Psn;
+    failed: boolean;
+    entry: Entry;
   end;
 
   ReplayRequest: record
@@ -65,17 +92,31 @@ var
   retired: array [Slot] of boolean;
   pending: array [Slot] of boolean;
 
-  -- count row and pending-delta register
-  counts: Row;
-  collected: array [Path] of Delta;
+  -- count rows and their pending deltas
+  counts: array [Dest] of Row;
+  collected: array [Dest] of array [Path] of Delta;
 
-  -- operations waiting for path scores, then the write stage
+  -- start allowance
+  start_lead: Lead;
+  start_recent: boolean;
+
+  -- selection spacing
+  sum_age: Age;
+  sum_last_dest: Dest;
+
+  -- operations waiting for scores, then the sum, group and write stages
   waiting: array [0..WAITING-1] of Operation;
   waiting_count: 0..WAITING;
+  sum_valid: boolean;
+  sum_stage: Selected;
+  group_valid: boolean;
+  group_stage: Selected;
   write_valid: boolean;
-  write: Write;
+  write: Selected;
 
-  -- replay and retire queues
+  -- replay engine, replay and retire queues
+  offer_valid: boolean;
+  offer: Offer;
   replays: array [0..REPLAY_DEPTH-1] of ReplayRequest;
   replay_count: 0..REPLAY_DEPTH;
   retires: array [0..RETIRE_DEPTH-1] of Psn;
@@ -112,13 +153,22 @@ end;
 
 function replay_in_flight(p: Psn): boolean;
 begin
-  if write_valid & write.kind = Replay & write.psn = p then
+  if offer_valid & offer.psn = p then
     return true;
   end;
   for i: 0..WAITING-1 do
     if i < waiting_count & waiting[i].kind = Replay & waiting[i].psn = p then
       return true;
     end;
+  end;
+  if sum_valid & sum_stage.kind = Replay & sum_stage.psn = p then
+    return true;
+  end;
+  if group_valid & group_stage.kind = Replay & group_stage.psn = p then
+    return true;
+  end;
+  if write_valid & write.kind = Replay & write.psn = p then
+    return true;
   end;
   return false;
 end;
@@ -135,6 +185,14 @@ begin
   return false;
 end;
 
+-- Selection is open every other cycle, and for the count row of the
+-- operation selected last only once that operation's count write has
+-- reached the row holders, four cycles after its selection.
+function sum_open(d: Dest): boolean;
+begin
+  return sum_age = 3 | (sum_age != 0 & d != sum_last_dest);
+end;
+
 procedure push_retire(p: Psn);
 begin
   retires[retire_count] := p;
@@ -149,29 +207,69 @@ begin
   pending[slot(p)] := true;
 end;
 
--- feedback that the receiver can send in this state
+procedure pop_replay();
+begin
+  for i: 0..REPLAY_DEPTH-2 do
+    replays[i] := replays[i + 1];
+  end;
+  undefine replays[REPLAY_DEPTH-1];
+  replay_count := replay_count - 1;
+end;
 
-function feedback_possible(kind: Feedback; p: Psn; r: Retry): boolean;
+procedure add_waiting(op: Operation);
+begin
+  waiting[waiting_count] := op;
+  waiting_count := waiting_count + 1;
+end;
+
+-- Inputs are offered only where they can change the state, since any other
+-- value of an input gives the same next state as its idle value.
+
+function unacked(p: Psn): boolean;
+begin
+  return in_window(p) & entry_written(p) & !acked[slot(p)];
+end;
+
+function feedback_useful(kind: Feedback; p: Psn; r: Retry): boolean;
 begin
   switch kind
   case None:
     return p = 0 & r = 0;
   case Ack:
-    return r = 0 & (!in_window(p) | entry_written(p));
+    return r = 0 & unacked(p);
   case Sack:
-    return r = 0
-      & (!in_window(p) | entry_written(p))
-      & (!in_window(successor(p)) | entry_written(successor(p)));
+    return r = 0 & unacked(p) & unacked(successor(p));
   case Nack:
-    if !in_window(p) | !entry_written(p) then
-      return false;
-    end;
-    if r > entries[slot(p)].retry then
-      return false;
-    end;
-    return replay_count < REPLAY_DEPTH | acked[slot(p)] | pending[slot(p)];
+    return unacked(p) & r <= entries[slot(p)].retry & !pending[slot(p)]
+      & replay_count < REPLAY_DEPTH;
   end;
   return false;
+end;
+
+function inputs_useful(descriptor: 0..DESTS; kind: Feedback; fb_psn: Psn; fb_retry: Retry;
+                       response: boolean; scan: 0..WINDOW): boolean;
+var p: Psn;
+begin
+  if descriptor > 0 then
+    if start_lead < START_COST | start_recent | offer_valid | offset(next) >= WINDOW then
+      return false;
+    end;
+  end;
+  if response then
+    if waiting_count = 0 then
+      return false;
+    end;
+    if !sum_open(waiting[0].dest) then
+      return false;
+    end;
+  end;
+  if scan > 0 then
+    p := (base + scan - 1) % PSN_SPACE;
+    if write_valid | !entry_written(p) | acked[slot(p)] | pending[slot(p)] then
+      return false;
+    end;
+  end;
+  return feedback_useful(kind, fb_psn, fb_retry);
 end;
 
 procedure acknowledge(p: Psn);
@@ -195,38 +293,54 @@ begin
     retired[s] := false;
     pending[s] := false;
   end;
-  for pa: Path do
-    counts[pa] := 0;
-    collected[pa] := 0;
+  for d: Dest do
+    for pa: Path do
+      counts[d][pa] := 0;
+      collected[d][pa] := 0;
+    end;
   end;
+  start_lead := LEAD_LIMIT;
+  start_recent := false;
+  sum_age := 3;
+  undefine sum_last_dest;
   undefine waiting;
   waiting_count := 0;
+  sum_valid := false;
+  undefine sum_stage;
+  group_valid := false;
+  undefine group_stage;
   write_valid := false;
   undefine write;
+  offer_valid := false;
+  undefine offer;
   undefine replays;
   replay_count := 0;
   undefine retires;
   retire_count := 0;
 end;
 
-ruleset descriptor: boolean; kind: Feedback; fb_psn: Psn; fb_retry: Retry;
+-- A descriptor names its destination, and 0 means no descriptor.
+ruleset descriptor: 0..DESTS; kind: Feedback; fb_psn: Psn; fb_retry: Retry;
         response: boolean; scan: 0..WINDOW do
   rule "clock"
-    feedback_possible(kind, fb_psn, fb_retry)
+    inputs_useful(descriptor, kind, fb_psn, fb_retry, response, scan)
   ==>
   var psn_port_busy: boolean;
-  var count_port_busy: boolean;
+  var can_start: boolean;
   var started: boolean;
+  var start_dest: Signed;
+  var offered: boolean;
+  var selected: boolean;
   var p: Psn;
   var op: Operation;
-  var landed: array [Path] of Signed;
+  var landed: array [Dest] of array [Path] of Signed;
   var newest: Signed;
   var best: Signed;
   var chosen: Signed;
-  var next_write_valid: boolean;
-  var next_write: Write;
+  var next_sum: Selected;
   var clear_pending: Signed;
   var retire_path: Signed;
+  var retire_dest: Dest;
   var assigned: boolean;
   var retire_blocked: boolean;
   begin
@@ -234,60 +348,79 @@ ruleset descriptor: boolean; kind: Feedback; fb_psn: Psn; fb_retry: Retry;
 
     -- The compare table is looked up before any stage moves, as a registered
     -- table would be. A lookup after the move misses a replay that is
-    -- passing from selection to the write stage in this cycle.
+    -- passing from one stage to the next in this cycle.
     retire_blocked := retire_count > 0 & replay_in_flight(retires[0]);
     psn_port_busy := write_valid;
-    count_port_busy := write_valid;
+    can_start := start_lead >= START_COST & !start_recent;
+    offered := offer_valid;
+    started := false;
+    start_dest := -1;
     clear_pending := -1;
     retire_path := -1;
-    next_write_valid := false;
-    undefine next_write;
+    undefine retire_dest;
+    selected := false;
+    undefine next_sum;
 
-    -- selection for the oldest operation with its scores
+    -- selection of the oldest operation, from its holder and pending delta
     if response & waiting_count > 0 then
       op := waiting[0];
-      best := 4;
-      chosen := -1;
-      for pa: Path do
-        newest := op.row[pa] - collected[pa];
-        if write_valid then
-          if write.path = pa then
-            newest := newest + 1;
-          end;
-          if write.kind = Replay & write.old_path = pa then
-            newest := newest - 1;
+      if sum_open(op.dest) then
+        selected := true;
+        best := 4;
+        chosen := -1;
+        for pa: Path do
+          newest := op.row[pa] - collected[op.dest][pa];
+          if newest < COUNT_MASK & !(op.kind = Replay & op.old_path = pa) & newest < best then
+            best := newest;
+            chosen := pa;
           end;
         end;
-        if newest < COUNT_MASK & !(op.kind = Replay & op.old_path = pa) & newest < best then
-          best := newest;
-          chosen := pa;
+        if chosen < 0 then
+          error "no path left for an operation";
         end;
+        next_sum.kind := op.kind;
+        next_sum.psn := op.psn;
+        next_sum.handle := op.handle;
+        next_sum.dest := op.dest;
+        next_sum.path := chosen;
+        next_sum.retry := op.retry;
+        if op.kind = Replay then
+          next_sum.old_path := op.old_path;
+        end;
+        for i: 0..WAITING-2 do
+          waiting[i] := waiting[i + 1];
+        end;
+        undefine waiting[WAITING-1];
+        waiting_count := waiting_count - 1;
       end;
-      if chosen < 0 then
-        error "no path left for an operation";
-      end;
-      next_write_valid := true;
-      next_write.kind := op.kind;
-      next_write.psn := op.psn;
-      next_write.handle := op.handle;
-      next_write.path := chosen;
-      next_write.retry := op.retry;
-      if op.kind = Replay then
-        next_write.old_path := op.old_path;
-      end;
-      for i: 0..WAITING-2 do
-        waiting[i] := waiting[i + 1];
-      end;
-      undefine waiting[WAITING-1];
-      waiting_count := waiting_count - 1;
     end;
 
-    -- replay start: entry read and count row read
-    started := false;
-    if !psn_port_busy & replay_count > 0 & waiting_count < WAITING then
+    -- replay or failed report start from the held entry
+    if offered & can_start then
       started := true;
+      p := offer.psn;
+      if offer.failed then
+        clear_pending := slot(p);
+        acknowledge(p);
+      else
+        undefine op;
+        op.kind := Replay;
+        op.psn := p;
+        op.handle := offer.entry.handle;
+        op.dest := offer.entry.dest;
+        op.old_path := offer.entry.path;
+        op.retry := offer.entry.retry + 1;
+        op.row := counts[op.dest];
+        add_waiting(op);
+        start_dest := op.dest;
+      end;
+      offer_valid := false;
+      undefine offer;
+    end;
+
+    -- replay engine entry read
+    if !offered & replay_count > 0 & !psn_port_busy then
       psn_port_busy := true;
-      count_port_busy := true;
       p := replays[0].psn;
       if !in_window(p) then
         clear_pending := slot(p);
@@ -300,43 +433,31 @@ ruleset descriptor: boolean; kind: Feedback; fb_psn: Psn; fb_retry: Retry;
           end;
           if replays[0].retry != e.retry then
             clear_pending := slot(p);
-          elsif e.retry = RETRY_LIMIT then
-            clear_pending := slot(p);
-            acked[slot(p)] := true;
-            push_retire(p);
           else
             assert e.handle = p "replay reads another packet's entry";
-            undefine op;
-            op.kind := Replay;
-            op.psn := p;
-            op.handle := e.handle;
-            op.old_path := e.path;
-            op.retry := e.retry + 1;
-            op.row := counts;
-            waiting[waiting_count] := op;
-            waiting_count := waiting_count + 1;
+            offer_valid := true;
+            offer.psn := p;
+            offer.failed := e.retry = RETRY_LIMIT;
+            offer.entry := e;
           end;
         end;
       end;
-      for i: 0..REPLAY_DEPTH-2 do
-        replays[i] := replays[i + 1];
-      end;
-      undefine replays[REPLAY_DEPTH-1];
-      replay_count := replay_count - 1;
+      pop_replay();
     end;
 
-    -- new packet start: PSN and count row read
-    if descriptor & !started & !count_port_busy & waiting_count < WAITING
+    -- new packet start, after any held replay
+    if descriptor > 0 & can_start & !offered & waiting_count < WAITING
        & offset(next) < WINDOW & !queued_for_replay(next) then
-      count_port_busy := true;
+      started := true;
       undefine op;
       op.kind := New;
       op.psn := next;
       op.handle := next;
+      op.dest := descriptor - 1;
       op.retry := 0;
-      op.row := counts;
-      waiting[waiting_count] := op;
-      waiting_count := waiting_count + 1;
+      op.row := counts[op.dest];
+      add_waiting(op);
+      start_dest := op.dest;
       assigned := true;
     end;
 
@@ -347,6 +468,7 @@ ruleset descriptor: boolean; kind: Feedback; fb_psn: Psn; fb_retry: Retry;
         psn_port_busy := true;
         assert in_window(p) "retirement of a PSN behind the base";
         retire_path := entries[slot(p)].path;
+        retire_dest := entries[slot(p)].dest;
         retired[slot(p)] := true;
         for i: 0..RETIRE_DEPTH-2 do
           if i + 1 < retire_count then
@@ -387,32 +509,39 @@ ruleset descriptor: boolean; kind: Feedback; fb_psn: Psn; fb_retry: Retry;
       pending[clear_pending] := false;
     end;
 
-    -- count row write: the operation's delta with the collected decrements folded in
-    for pa: Path do
-      landed[pa] := 0;
-    end;
-    if write_valid | !count_port_busy then
+    -- Count write with the pending delta folded in. A row's pending delta is
+    -- also written on its own when its bank has neither a write nor a new
+    -- holder in this cycle. Every holder of the row takes the written value
+    -- at the edge, which is the only forwarding that selection gets.
+    for d: Dest do
       for pa: Path do
-        landed[pa] := - collected[pa];
-        collected[pa] := 0;
+        landed[d][pa] := 0;
+      end;
+      if (write_valid & write.dest = d) | start_dest != d then
+        for pa: Path do
+          landed[d][pa] := - collected[d][pa];
+          collected[d][pa] := 0;
+        end;
       end;
     end;
     if write_valid then
-      landed[write.path] := landed[write.path] + 1;
+      landed[write.dest][write.path] := landed[write.dest][write.path] + 1;
       if write.kind = Replay then
-        landed[write.old_path] := landed[write.old_path] - 1;
+        landed[write.dest][write.old_path] := landed[write.dest][write.old_path] - 1;
       end;
     end;
-    for pa: Path do
-      counts[pa] := counts[pa] + landed[pa];
-      for i: 0..WAITING-1 do
-        if i < waiting_count then
-          waiting[i].row[pa] := waiting[i].row[pa] + landed[pa];
+    for d: Dest do
+      for pa: Path do
+        counts[d][pa] := counts[d][pa] + landed[d][pa];
+        for i: 0..WAITING-1 do
+          if i < waiting_count & waiting[i].dest = d then
+            waiting[i].row[pa] := waiting[i].row[pa] + landed[d][pa];
+          end;
         end;
       end;
     end;
     if retire_path >= 0 then
-      collected[retire_path] := collected[retire_path] + 1;
+      collected[retire_dest][retire_path] := collected[retire_dest][retire_path] + 1;
     end;
 
     -- entry write and transmit descriptor
@@ -420,6 +549,7 @@ ruleset descriptor: boolean; kind: Feedback; fb_psn: Psn; fb_retry: Retry;
       assert in_window(write.psn) "entry write for a PSN outside the window";
       assert write.handle = write.psn "transmit descriptor carries another packet's handle";
       entries[slot(write.psn)].handle := write.handle;
+      entries[slot(write.psn)].dest := write.dest;
       entries[slot(write.psn)].path := write.path;
       entries[slot(write.psn)].retry := write.retry;
       if write.kind = New then
@@ -429,8 +559,36 @@ ruleset descriptor: boolean; kind: Feedback; fb_psn: Psn; fb_retry: Retry;
         pending[slot(write.psn)] := false;
       end;
     end;
-    write_valid := next_write_valid;
-    write := next_write;
+
+    -- select stages move with no forwarding into selection
+    write_valid := group_valid;
+    write := group_stage;
+    group_valid := sum_valid;
+    group_stage := sum_stage;
+    sum_valid := selected;
+    sum_stage := next_sum;
+
+    -- selection age and row
+    if selected then
+      sum_age := 0;
+      sum_last_dest := next_sum.dest;
+    elsif sum_age != 3 then
+      sum_age := sum_age + 1;
+      if sum_age = 3 then
+        undefine sum_last_dest;
+      end;
+    end;
+
+    -- start allowance
+    start_recent := started;
+    if started then
+      start_lead := start_lead - (START_COST - 1);
+    else
+      if start_lead != LEAD_LIMIT then
+        start_lead := start_lead + 1;
+      end;
+    end;
+
     if assigned then
       next := successor(next);
     end;
@@ -447,18 +605,25 @@ end;
 
 -- checks
 
-function on_path(pa: Path): Signed;
-var n: Signed;
+-- Every written, unretired PSN adds one to its row and path.
+function rows_match(): boolean;
+var expected: array [Dest] of array [Path] of Signed;
+var p: Psn;
 begin
-  n := 0;
-  for p: Psn do
-    if entry_written(p) & !retired[slot(p)] then
-      if entries[slot(p)].path = pa then
-        n := n + 1;
+  for d: Dest do
+    for pa: Path do
+      expected[d][pa] := counts[d][pa] - collected[d][pa];
+    end;
+  end;
+  for k: 0..WINDOW-1 do
+    p := (base + k) % PSN_SPACE;
+    if k < offset(written) & !retired[slot(p)] then
+      alias e: entries[slot(p)] do
+        expected[e.dest][e.path] := expected[e.dest][e.path] - 1;
       end;
     end;
   end;
-  return n;
+  return forall d: Dest do forall pa: Path do expected[d][pa] = 0 end end;
 end;
 
 function replays_for(s: Slot): Signed;
@@ -470,10 +635,19 @@ begin
       n := n + 1;
     end;
   end;
+  if offer_valid & slot(offer.psn) = s then
+    n := n + 1;
+  end;
   for i: 0..WAITING-1 do
     if i < waiting_count & waiting[i].kind = Replay & slot(waiting[i].psn) = s then
       n := n + 1;
     end;
+  end;
+  if sum_valid & sum_stage.kind = Replay & slot(sum_stage.psn) = s then
+    n := n + 1;
+  end;
+  if group_valid & group_stage.kind = Replay & slot(group_stage.psn) = s then
+    n := n + 1;
   end;
   if write_valid & write.kind = Replay & slot(write.psn) = s then
     n := n + 1;
@@ -481,14 +655,14 @@ begin
   return n;
 end;
 
-invariant "count row matches the PSN table"
-  forall pa: Path do
-    counts[pa] - collected[pa] = on_path(pa)
-  end;
+invariant "count rows match the PSN table"
+  rows_match();
 
 invariant "no count past the mask"
-  forall pa: Path do
-    counts[pa] <= COUNT_MASK
+  forall d: Dest do
+    forall pa: Path do
+      counts[d][pa] <= COUNT_MASK
+    end
   end;
 
 invariant "at most one replay of a PSN in flight, and only with its pending bit"
@@ -498,6 +672,9 @@ invariant "at most one replay of a PSN in flight, and only with its pending bit"
 
 invariant "base never passes a PSN in flight"
   (forall i: 0..WAITING-1 do i < waiting_count -> in_window(waiting[i].psn) end)
+  & (offer_valid -> in_window(offer.psn))
+  & (sum_valid -> in_window(sum_stage.psn))
+  & (group_valid -> in_window(group_stage.psn))
   & (write_valid -> in_window(write.psn))
   & (forall i: 0..RETIRE_DEPTH-1 do i < retire_count -> in_window(retires[i]) end);
 
@@ -513,10 +690,25 @@ cover "a retirement waits for a replay's entry write"
   retire_count > 0 & replay_in_flight(retires[0]);
 
 cover "collected decrements fold into a write"
-  write_valid & exists pa: Path do collected[pa] > 0 end;
+  write_valid & exists pa: Path do collected[write.dest][pa] > 0 end;
 
 cover "replay queue full"
   replay_count = REPLAY_DEPTH;
 
 cover "a packet on its last copy"
   exists s: Slot do !isundefined(entries[s].retry) & entries[s].retry = RETRY_LIMIT end;
+
+cover "two selections two cycles apart on different rows"
+  write_valid & sum_valid & write.dest != sum_stage.dest;
+
+cover "an operation waits for the count write on its row"
+  waiting_count > 0 & sum_age != 0 & !sum_open(waiting[0].dest);
+
+-- The allowance is full at every start while starts are four or more cycles
+-- apart, so the first start on a part-spent allowance comes less than four
+-- cycles after the start before it.
+cover "a start on a part-spent allowance"
+  start_recent & start_lead < LEAD_LIMIT - (START_COST - 1);
+
+cover "a replay waits for a start allowance"
+  offer_valid & start_lead < START_COST;
