@@ -6,7 +6,7 @@ TOP_NETLIST := build/kindia_rtx/synth.v
 BENCH_CHECKS := lock,design,bench,mutants,coverage
 EARLY_CHECKS := lock sdc constrained exceptions
 
-CI_STEPS := files floorplan-case equiv-retire equiv-count-pend rate count-row rtx_slice-bench kindia_rtx-bench rtx_slice-gpl kindia_rtx-synth \
+CI_STEPS := files floorplan-case equiv-retire equiv-count-pend rate count-row window-bench rtx_slice-bench kindia_rtx-bench rtx_slice-gpl kindia_rtx-synth \
 	rtx_slice-early kindia_rtx-early rtx_slice-floorplan kindia_rtx-floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -68,6 +68,10 @@ ci-rate:
 # Count table against a reference count, with the row-move case of the design review
 ci-count-row:
 	$(call ci_step,count-row,tests/count_row/run.sh $(CI)/count_row)
+
+# Ports-only bench of the send window and the timeout scan under steady feedback
+ci-window-bench:
+	$(call ci_step,window-bench,env MUTANTS_BUILD=$(CI)/window_bench tests/mutants/run.sh)
 
 # Sources and bench, at both levels
 ci-rtx_slice-bench ci-kindia_rtx-bench: ci-%-bench:

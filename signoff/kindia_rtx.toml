@@ -146,3 +146,11 @@ built = "$handoff/kindia_rtx/kindia_rtx_tt.lib"
 [[rebuilt]]
 committed = "views/kindia_rtx_ff.lib"
 built = "$handoff/kindia_rtx/kindia_rtx_ff.lib"
+
+# Ports-only bench for two mutants that the workload's timing no longer
+# reaches: an acknowledgment lost under the base, and a timeout push held
+# off by steady feedback
+[[extra_bench]]
+top = "kindia_rtx_window_tb"
+files = ["tests/mutants/kindia_rtx_window_tb.sv"]
+plusargs = ["+test=prompt_ack", "+test=steady_feedback"]
