@@ -446,9 +446,11 @@ What the block needs from the chip
 Open items
 ----------
 
-The block is not signed off. Both levels are over their IR shares in their
-last runs, and the new grids of commits 873d098 (slice) and 8f051c0 (top)
-have not been measured. Idle power, the IR map at 1.25 times peak load and
-the top's hand-off views do not exist yet. The other misses of both levels
-(slack, clock slew, port skew, data slew and the transmit rate) stand on the
-project's pending list with their figures.
+The layouts to integrate are those of closure run 9, one clean run of
+release 1.0's RTL at commit 94e1737. There the slice is signed off and the
+top is open only on the sustained transmit rate (799.6 against 800 Mpps). Release 1.1 changes the slice's start rule
+and reaches 800 Mpps on the testbench, but its top has not routed yet, so
+no 1.1 views exist. The ports, pins, budgets and grid are unchanged by
+1.1. One behaviour at ``tx_out`` is new: a slice that catches up can send
+descriptors faster than one in four cycles, and one slice's descriptors can
+leave in consecutive cycles, which the interface document already allows.

@@ -108,3 +108,78 @@ and the workload reads ``FIGURE tx_mpps 800.0`` (``tb/run.sh``, and
 ``signoff run --only lock,design,bench,mutants,coverage`` at both levels,
 below). ``make rate`` passes seeds 1 to 12 at 800.0, and fails on the
 release 1.0 RTL with 798.1 to 799.8 on every seed.
+
+Mutants and coverage
+--------------------
+
+``signoff run --only lock,design,bench,mutants,coverage`` on commit ecdad8e
+passes at both levels with 100% of lines and branches. The slice's
+survivors are those of release 1.0 (6, 23, 97 and 101, with 23 and 101
+proved equivalent by ``tests/equiv/count_pend``). At the top two new
+mutants survived, 6 (bit 6 of slice 0's allocation decoder stuck at 1) and
+97 (a timeout push that has waited a cycle goes behind feedback). Release
+1.0's ``test=timeout`` caught both only through the bench's random reply
+delays, which the 1.1 start timing moved. ``tests/mutants`` is a
+ports-only bench of the top with two runs written from the specification:
+every acknowledged PSN must leave the window (``prompt_ack`` catches 6),
+and a timeout must be reported within the interface's bound under steady
+feedback (``steady_feedback`` catches 97). It is an ``[[extra_bench]]`` of
+the top and runs in CI; with it the top's survivors are 10, 13 and 17, as
+in release 1.0. ``signoff run --release`` counts the locked bench alone,
+which catches 26 of 30 and 19 of 20 at the top, above the bars.
+
+A bench weakness found on the way
+---------------------------------
+
+``test=random`` fails the locked testbench at seed 7 on the release 1.0
+RTL and at seed 11 on 1.1, on choices of path that the bench calls wrong.
+A probe of both levels showed the RTL right: in each failing run the block
+dropped a sample because the update buffer was full (one at seed 7, two at
+seed 11, none on any passing seed), which the interface document allows
+(section Path-quality table), while the bench's score model applies every
+sample that the rate limit lets through. From that sample on, the bench
+counts the aging turn one ahead of the block and ages other rows, so its
+expected sums differ by one step. The locked bench passes at seed 1, the
+seed that the sign-off runs, and it stays as it is; the miss is listed in
+the README.
+
+Layout trial
+------------
+
+The layout was tried on a clean clone of commit ecdad8e with an empty
+build folder (``make NUM_THREADS=8 gds handoff``, from 04:39).
+
+The slice closed. Synthesis gave 32,251 cells (release 1.0: 32,410), and
+the final database 40,336 placed standard cells (40,433), of them 4,902
+hold buffers (4,870) and 753 clock buffers (748); global route read +0.7 ps of setup (release 1.0: -6.5), the
+detailed route and the ECO's one round left no marker. A whole
+``signoff run`` of the slice on that build read::
+
+    SIGNOFF PASS rtx_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+(the clone stood outside the project folder, so the lock check had nothing
+to compare, and ``--record`` wrote the figures). Setup +6.9 ps at SS, hold
++4.8 ps at FF and +6.2 ps at SS, clock-pin slew 33.8 ps at TT, port skew
+38.9 ps, data slew 255 ps, IR drop 0.405% VDD and 0.401% VSS, power 30.59
+mW, mutants 28 of 30 and 18 of 20. ``runs/signoff.csv`` holds these slice
+figures.
+
+The top did not close. Its tree stage inserted 400 hold buffers (3,910 in
+closure run 9) and global route 685 (439), and the routed top read -12.3
+ps of hold at FF, 23 of its 30 misses at ``u_tx_merge`` skid registers,
+whose clock arrived 69 ps after that of the merge entries feeding their
+scan inputs. The ECO then put 1,565 hold buffers (1,700 in run 9) at the
+ECO's 18 ps margin, most of them in the north end of the spine, between
+``u_tx_merge``, ``u_desc_steer`` and the ring node. From the ECO log::
+
+    eco: 2229 cells added, 4406 nets routed again
+    [ERROR DRT-1231] Pin u_desc_steer.entry_data\[3\]\[32\]$_DFF_P_/D does not have access point
+    eco: round 1 stopped on DRT-1231 at 1 pins
+    eco: round 2 left 323 markers on 377 nets
+    eco: every signal net cleared (25152) and routed again
+
+The full route came back with the same 323 markers (177 shorts and 91
+end-of-line keep-outs on M2 and M3, in x 140 to 180 um and y 240 to 270
+um), and so did a second try that built fresh global routes before it, so
+the markers follow the ECO's placement, not its guides. Of the cells at the
+markers 284 are ECO buffers and 305 older cells.

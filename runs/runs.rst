@@ -493,3 +493,36 @@ unless the row says global route.
      - pass
      - 3,711 um2 of cells, 24,493 cells
      - closure_run.rst
+   * - rate probe
+     - 840b09e (release 1.0 RTL) and ecdad8e
+     - both, testbench
+     - workload seeds 1 to 12, lost cycles by cause: 798.1 to 799.8 Mpps, then 800.0 on every seed
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_1.rst
+   * - release 1.1 trial
+     - ecdad8e, clean clone, make gds handoff
+     - rtx_slice
+     - whole sign-off: SIGNOFF PASS (lock not applicable outside the project folder)
+     - +6.9 (sign-off)
+     - 0
+     - +4.8 at FF (sign-off)
+     - 0 (global route)
+     - pass
+     - 5,518 um2 of cells, 40,336 cells
+     - release_1_1.rst
+   * - release 1.1 trial
+     - ecdad8e, clean clone, make gds handoff
+     - kindia_rtx
+     - ECO: 323 router markers after two rounds and a full route, stopped
+     - +10.3 (global route)
+     - 0
+     - -12.3 at FF (routed, before the ECO)
+     - 0 (global route)
+     - 323 markers
+     -
+     - release_1_1.rst

@@ -14,16 +14,39 @@ The routed slice is `runs/rtx_slice_routed.png`, and the IR maps of both
 rails at both levels at 1.25 times peak load are `runs/*_ir_*.png`, all from
 closure run 8, whose layouts closure run 9 repeated byte for byte.
 
-The slice is signed off: `signoff run` reads SIGNOFF PASS. The top reads
-SIGNOFF OPEN: 30 checks pass, and the goals check is open only on the
-sustained transmit rate (799.6 against 800 Mpps), which `signoff/pending`
-carries after three attempts. Every one of our own checks passes (the
-clock-tree slew check reads its figures and judges nothing, since no SDC
-sets a clock-path limit). Both results come from closure run 9, one
-`make NUM_THREADS=8 signoff` of commit 94e1737 in a clean clone with an
-empty build folder.
+Release 1.1 is in progress and not declared. Its one change is the
+slice's start rule (a start allowance that lets a slice make up starts
+that a late path-quality answer cost), made for the only open item of
+release 1.0, the sustained transmit rate. On the RTL of main the locked
+testbench passes every run and the peak-load workload reads 800.0 Mpps on
+seeds 1 to 24 (`make rate`). In a layout trial of that RTL the slice reads
+SIGNOFF PASS, but the top's ECO does not route yet (323 markers in the
+north end of the spine), so `make signoff` on main stops at the top's ECO
+(`runs/release_1_1.rst`).
 
-## Targets and results
+The layouts and the figures in the first table below are release 1.0's
+RTL, from closure run 9, one `make NUM_THREADS=8 signoff` of commit
+94e1737 in a clean clone with an empty build folder: the slice reads
+SIGNOFF PASS, and the top SIGNOFF OPEN with 30 checks passed and the goals
+check open only on the transmit rate (799.6 against 800 Mpps). Every one
+of our own checks passed there (the clock-tree slew check reads its
+figures and judges nothing, since no SDC sets a clock-path limit).
+
+## Release 1.1 so far
+
+| target | limit | measured | source | status |
+| --- | --- | --- | --- | --- |
+| sustained transmit rate, peak-load workload | at least 800 Mpps | 800.0 Mpps at seed 1 (the sign-off's seed), and on seeds 2 to 24 with no idle `tx_out` cycle in the window | `tb/run.sh`, `signoff run --only bench` and `make rate`, commit ecdad8e | met on the RTL |
+| testbench, both levels | every run passes | 12 of 12 at seed 1 | `signoff run --only lock,design,bench,mutants,coverage`, commit ecdad8e | met |
+| descriptor to transmit, NACK to replay latency | at most 16 and 22 cycles | 14 and 17 | signoff bench, commit ecdad8e | met |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30, 18 of 20; top 26 of 30 and 19 of 20 by the locked bench, 27 of 30 and 20 of 20 with `tests/mutants` | signoff mutants, commits ecdad8e and c4cd6fa | met |
+| RTL coverage | 90% of lines and of branches | 100% at both levels | signoff coverage, commit ecdad8e | met |
+| Murphi models | no error, under 5 minutes each | both pass (80 s and 157 s) | `make model`, commit 20bf209 | met |
+| slice sign-off (layout trial) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; setup +6.9 ps, hold +4.8 ps at FF, IR 0.405% | `signoff run` on the trial of ecdad8e | met in the trial, not in a clean run |
+| top sign-off (layout trial) | SIGNOFF PASS | not reached: the ECO leaves 323 router markers | trial of ecdad8e | open |
+| slice cells (synthesis) | ceiling 50,000 (estimate 25,000) | 32,251 (40,336 placed) | trial of ecdad8e | under the ceiling |
+
+## Targets and results of release 1.0's RTL
 
 Every figure below comes from closure run 9 (`runs/closure_run.rst`): one
 `make NUM_THREADS=8 signoff` of commit 94e1737 in a clean clone with an
@@ -54,7 +77,7 @@ with 5% OCV derates and the SDC's uncertainty, on extracted parasitics, as
 | top DRC, LVS, routing | no class beyond a stock block's | pass, 0 router markers | signoff drc, lvs, routing | met |
 | top die area | at most 91,000 um2 | 88,993 um2 | signoff goals | met |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed, goals open on the transmit rate | `signoff run` | open (transmit rate only) |
-| sustained transmit rate, peak-load workload | at least 800 Mpps | 799.6 Mpps | signoff goals (bench) | open (signoff/pending, three attempts) |
+| sustained transmit rate, peak-load workload | at least 800 Mpps | 799.6 Mpps | signoff goals (bench) | open in run 9 after three attempts; 800.0 on release 1.1's RTL (table above) |
 | descriptor to transmit latency | at most 16 cycles | 14 | signoff bench | met |
 | NACK to replay latency | at most 22 cycles | 17 | signoff bench | met |
 | power on the peak-load workload | (figure) | slice 30.6 mW, block 137.3 mW (SRAMs an estimate) | signoff power | measured |
@@ -80,10 +103,25 @@ plan at 1,024.
 
 ## What is open
 
-- Sustained transmit rate: 799.6 Mpps against 800 on the peak-load
-  workload (`signoff/pending`). Three attempts missed it, the last a
-  work-conserving arbiter in the spine that was not adopted. What limits
-  the rate is the steering buffer that the four slices share.
+- Release 1.1's layout: the top's ECO leaves 323 router markers in the
+  north end of the spine, where it puts most of its 1,565 hold buffers
+  (`runs/release_1_1.rst`, section Layout trial). A trial that gives the
+  ECO's new cells a free site on each side was running when this was
+  written. Until the top routes, there is no clean `make signoff` of
+  release 1.1, no `signoff run --release`, and `views/` and the top's rows
+  of `runs/signoff.csv` are still release 1.0's.
+- The transmit rate rests on answers shared between slices waiting on one
+  destination row (design review C1): the response bus loses 200 to 400
+  grants a window to score-fill reservations and gets about as many back
+  from shared answers. Traffic with no row shared and samples at their
+  maximum rate would give an estimated 775 to 787 Mpps. The testbench has no
+  such workload, so no run measures it.
+- The locked testbench's score model does not drop a sample when the
+  update buffer is full, so `test=random` fails at seed 7 on release 1.0's
+  RTL and at seed 11 on 1.1's, on path choices that the interface allows;
+  seed 1, which the sign-off runs, passes (`runs/release_1_1.rst`).
+- The Murphi pipeline model runs the start allowance at 12 cycles, not the
+  RTL's 20: at 20 it took just over the five-minute limit.
 - Flat timing reads port paths about 10 ps worse than the top's sign-off on
   the slice views, since its port budgets count from a slice register near
   the mean of every register, 9 to 11 ps after the top's own. The top's
@@ -106,7 +144,11 @@ plan at 1,024.
   (`runs/own_checks.rst`). A clock-path limit would need those nets
   buffered at both levels and another closure; not done.
 - Surviving mutants: slice 6, 97 (and 23, 101, proved equivalent), top 10,
-  13 and 17, each with its reason in `runs/release_1_0.rst`.
+  13 and 17, each with its reason in `runs/release_1_0.rst`. On 1.1's RTL
+  the locked bench also misses top mutants 6 and 97, which
+  `tests/mutants` catches (`runs/release_1_1.rst`).
+- The figures above on flat timing, hold and clock trees are closure run
+  9's, on release 1.0's RTL.
 
 ## Runs
 
@@ -133,7 +175,14 @@ search (commit 221134d), after it set the slice's worst path (-5.5 ps in
 slice route 2). `tests/equiv/retire/run.sh` proves it cycle-identical to
 the old search, and CI runs that proof and its bad case. A third attempt
 at the transmit rate, a work-conserving arbiter in the spine, was not
-adopted (`signoff/pending`, and the review in `doc/design_review.rst`).
+adopted (the review in `doc/design_review.rst`).
+
+Release 1.1 changes `rtl/rtx_slice_ops.v` alone (commit ecdad8e): a start
+allowance of 20 cycles in place of one start in any four cycles, and
+selections every other cycle, four cycles apart on one destination. Its
+reason, the lost cycles counted by cause before and after, the review and
+the model are in `runs/release_1_1.rst`, the specification (section Start
+allowance and selection) and `doc/design_review.rst` (C1 to C10).
 
 ## Documents
 
@@ -156,9 +205,10 @@ place from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off of the sources, testbench, coverage and mutants at both levels, the slice through global placement, early sign-off of both levels, and the floorplan checks |
+| `make ci` | the test command: sign-off of the sources, testbench, coverage and mutants at both levels, the rate probe, the count-table and send-window benches, the slice through global placement, early sign-off of both levels, and the floorplan checks |
 | `make bench` | every testbench run on the RTL (`BENCH_SEED=n tb/run.sh` for another seed) |
 | `make model` | the Murphi models (not in CI) |
+| `make rate` | the workload on seeds 1 to 12 through a probe around the locked testbench: lost transmit cycles by cause, and a failure unless every seed reads 800.0 Mpps (in CI) |
 | `make gds` | both levels to GDS, with the slice's views for the top |
 | `make signoff` | `make gds`, `make handoff`, then `signoff run` on both levels and `make own-checks` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of both levels into build/handoff, with checks that they load and agree |
