@@ -97,7 +97,24 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# Where a level asks for it, the new cells keep a free site on each side
+# while they are legalized, so that hold buffers are not packed against the
+# pins of crowded logic
+set added {}
+if {[info exists eco_cell_padding] && $eco_cell_padding > 0} {
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters_before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+}
+if {[llength $added] > 0} {
+  set_placement_padding -instances [get_cells $added] -left $eco_cell_padding -right $eco_cell_padding
+}
 detailed_placement
+if {[llength $added] > 0} {
+  set_placement_padding -instances [get_cells $added] -left 0 -right 0
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

@@ -118,3 +118,8 @@ set eco_setup_margin 20
 # size whose clock pins stay slow: route 7's top read 58.1 ps at TT against
 # 60 behind one BUFx16f that the ECO could only leave as it was.
 set eco_clock_splits 1
+# The ECO's new cells keep one free site on each side. On release 1.1's
+# first trial, 1,565 hold buffers packed into the north end of the spine
+# left 323 router markers that neither rerouting the named nets nor a full
+# route cleared; with the padding the first round routed clean.
+set eco_cell_padding 1
