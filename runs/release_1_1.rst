@@ -183,3 +183,86 @@ end-of-line keep-outs on M2 and M3, in x 140 to 180 um and y 240 to 270
 um), and so did a second try that built fresh global routes before it, so
 the markers follow the ECO's placement, not its guides. Of the cells at the
 markers 284 are ECO buffers and 305 older cells.
+
+The ECO's legalizer had packed the new buffers against the pins of the
+spine's logic. With every new cell keeping one free site on each side while
+it is legalized (``eco_cell_padding``, set for the top only, commit
+016d130), the same ECO on the same routed top routed clean in its first
+round, and so did its second round (36 cells). From the logs::
+
+    eco: 2229 cells added, 4406 nets routed again
+    eco: routed clean in 1 rounds
+    eco: 36 cells added, 78 nets routed again
+    eco: routed clean in 1 rounds
+
+The second round read the first round's result at -10.4 ps of setup at SS
+on ``tx_out_ready`` to ``tx_sent[15]``, the path that the top's 20 ps ECO
+margin is for, and two threshold swaps took it to +21.6 ps. The final top
+has 25,083 placed standard cells (24,493 in closure run 9), of them 6,714
+hold buffers and 801 clock buffers, from the same 15,456 synthesized cells.
+The slice was not built again for this: its ECO does not read the setting.
+``make handoff`` then passed, and ``views/`` holds its top timing models.
+
+A whole ``signoff run`` of the top on that build, with the views copied
+into the clone, read::
+
+    SIGNOFF FAIL kindia_rtx (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, faults, record
+    fail pending/bench_tx_mpps: nothing fails under the pending row kindia_rtx:goals:bench_tx_mpps: remove the row
+
+The goals check passed the transmit rate (800 against at least 800) and the
+die area (88,993 um2); it failed only because the clone, at commit ecdad8e,
+still carried the rate's ``signoff/pending`` row, which main removed in
+commit 212da87. Setup +18.0 ps at SS (``desc_in_valid`` to a clock gate's
+enable), hold +16.5 ps at FF, clock-pin slew 39.5 ps at TT, port skew 42.1
+ps, data slew 244 ps, IR drop 1.50% VDD and 1.53% VSS against 1.9%, block
+power 137.1 mW (SRAMs an estimate), DRC and LVS pass, no router marker,
+mutants 26 of 30 and 19 of 20 on the locked bench. ``--record`` wrote both
+levels' figures, which ``runs/signoff.csv`` now holds.
+
+.. list-table:: Release 1.0 (closure run 9) against the release 1.1 trial
+   :header-rows: 1
+
+   * - figure
+     - closure run 9
+     - 1.1 trial
+   * - workload rate, seed 1
+     - 799.6 Mpps
+     - 800.0 Mpps
+   * - workload rate, seeds 1 to 12
+     - 798.1 to 799.8
+     - 800.0 on each
+   * - ``test=random`` rate, seed 1
+     - 750.7 Mpps
+     - 759.2 Mpps
+   * - latency, descriptor and NACK
+     - 14 and 17 cycles
+     - 14 and 17 cycles
+   * - slice cells, synthesized and placed
+     - 32,410 and 40,433
+     - 32,251 and 40,336
+   * - top's own cells, synthesized and placed
+     - 15,456 and 24,493
+     - 15,456 and 25,083
+   * - slice setup and hold (FF)
+     - +9.0 and +3.7 ps
+     - +6.9 and +4.8 ps
+   * - top setup and hold (FF)
+     - +20.3 and +17.7 ps
+     - +18.0 and +16.5 ps
+   * - IR drop, slice and top (worse rail)
+     - 0.411% and 1.71%
+     - 0.405% and 1.53%
+   * - power, slice and block
+     - 30.6 and 137.3 mW
+     - 30.6 and 137.1 mW
+   * - die area, top
+     - 88,993 um2
+     - 88,993 um2
+
+The top's 590 more placed cells are hold buffers: 6,714 against 6,083 in
+run 9 by the breakdown script, inserted 400 at the tree stage (3,910 in run
+9), 685 at global route (439) and 1,599 in the two ECO rounds (1,734). We
+did not trace why the tree stage repaired so much less this time. The
+slice's synthesized count fell by 159 cells although the change adds a
+9-bit register and its compare; we did not trace where synthesis saved
+them.

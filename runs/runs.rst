@@ -526,3 +526,14 @@ unless the row says global route.
      - 323 markers
      -
      - release_1_1.rst
+   * - release 1.1 trial, ECO padding
+     - ecdad8e with 016d130's ECO padding, same clone and build
+     - kindia_rtx
+     - whole sign-off: 28 passed, goals failed only on the clone's stale pending row (lock not applicable)
+     - +18.0 (sign-off)
+     - 0
+     - +16.5 at FF (sign-off)
+     - 0 (global route)
+     - pass
+     - 3,749 um2 of cells, 25,083 cells
+     - release_1_1.rst

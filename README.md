@@ -19,10 +19,14 @@ slice's start rule (a start allowance that lets a slice make up starts
 that a late path-quality answer cost), made for the only open item of
 release 1.0, the sustained transmit rate. On the RTL of main the locked
 testbench passes every run and the peak-load workload reads 800.0 Mpps on
-seeds 1 to 24 (`make rate`). In a layout trial of that RTL the slice reads
-SIGNOFF PASS, but the top's ECO does not route yet (323 markers in the
-north end of the spine), so `make signoff` on main stops at the top's ECO
-(`runs/release_1_1.rst`).
+seeds 1 to 24 (`make rate`). In a layout trial of that RTL (a clean clone
+of commit ecdad8e, with the top's ECO padding of commit 016d130) every
+check of `signoff run` passed at both levels, except the lock check, which
+had nothing to compare outside the project folder, and the top's goals
+check, which failed only on the transmit-rate row that the clone's
+`signoff/pending` still carried (main has removed it). The one clean
+`make signoff`, `signoff run --release` and the release record are still to
+run, so release 1.1 is not declared (`runs/release_1_1.rst`).
 
 The layouts and the figures in the first table below are release 1.0's
 RTL, from closure run 9, one `make NUM_THREADS=8 signoff` of commit
@@ -42,9 +46,10 @@ figures and judges nothing, since no SDC sets a clock-path limit).
 | mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30, 18 of 20; top 26 of 30 and 19 of 20 by the locked bench, 27 of 30 and 20 of 20 with `tests/mutants` | signoff mutants, commits ecdad8e and c4cd6fa | met |
 | RTL coverage | 90% of lines and of branches | 100% at both levels | signoff coverage, commit ecdad8e | met |
 | Murphi models | no error, under 5 minutes each | both pass (80 s and 157 s) | `make model`, commit 20bf209 | met |
-| slice sign-off (layout trial) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; setup +6.9 ps, hold +4.8 ps at FF, IR 0.405% | `signoff run` on the trial of ecdad8e | met in the trial, not in a clean run |
-| top sign-off (layout trial) | SIGNOFF PASS | not reached: the ECO leaves 323 router markers | trial of ecdad8e | open |
-| slice cells (synthesis) | ceiling 50,000 (estimate 25,000) | 32,251 (40,336 placed) | trial of ecdad8e | under the ceiling |
+| slice sign-off (layout trial) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; setup +6.9 ps, hold +4.8 ps at FF, clock-pin slew 33.8 ps, port skew 38.9 ps, IR 0.405% VDD and 0.401% VSS, 30.6 mW | `signoff run` on the trial | met in the trial, no clean run yet |
+| top sign-off (layout trial) | SIGNOFF PASS | 28 checks passed, goals failed only on the stale pending row; setup +18.0 ps, hold +16.5 ps at FF, clock-pin slew 39.5 ps, port skew 42.1 ps, IR 1.50% VDD and 1.53% VSS, block 137.1 mW | `signoff run` on the trial | met in the trial, no clean run yet |
+| slice cells | ceiling 50,000 (estimate 25,000) | 32,251 synthesized, 40,336 placed | trial | under the ceiling |
+| top's own cells | ceiling 26,000 (estimate 13,000) | 15,456 synthesized, 25,083 placed | trial | under the ceiling |
 
 ## Targets and results of release 1.0's RTL
 
@@ -103,13 +108,11 @@ plan at 1,024.
 
 ## What is open
 
-- Release 1.1's layout: the top's ECO leaves 323 router markers in the
-  north end of the spine, where it puts most of its 1,565 hold buffers
-  (`runs/release_1_1.rst`, section Layout trial). A trial that gives the
-  ECO's new cells a free site on each side was running when this was
-  written. Until the top routes, there is no clean `make signoff` of
-  release 1.1, no `signoff run --release`, and `views/` and the top's rows
-  of `runs/signoff.csv` are still release 1.0's.
+- Release 1.1 is not declared: the one clean `make signoff` of main, the
+  `signoff run --release` at both levels and the release record have not
+  run. `views/` and `runs/signoff.csv` already hold the trial's figures;
+  that a clean run of the same flow at the same thread count repeats them
+  is what its rebuilt and record checks will show.
 - The transmit rate rests on answers shared between slices waiting on one
   destination row (design review C1): the response bus loses 200 to 400
   grants a window to score-fill reservations and gets about as many back
