@@ -279,6 +279,12 @@ the per-macro estimate of the limits file on top (1.5 mW for
 The replay queue draws 18 times the slice's average density, and the
 slice's worst drop sits there.
 
+Release 1.1 changes only when a slice starts its operations, not how many
+it starts over a long stretch, so the peak load and its currents stay as
+above. Its layout trial read 30.6 mW for the slice and 137.1 mW for the
+block on the same workload, and IR drops of 0.405% in the slice and 1.53%
+at the top, within their shares (release 1.1 record).
+
 The limit is 3% per rail at 1.25 times peak load. Static drop is linear in
 current, so that is 2.4% at the peak-load workload, which is the power at
 which ``signoff`` measures. The drop of the top (bumps to slice pins) and

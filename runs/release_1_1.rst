@@ -266,3 +266,50 @@ did not trace why the tree stage repaired so much less this time. The
 slice's synthesized count fell by 159 cells although the change adds a
 9-bit register and its compare; we did not trace where synthesis saved
 them.
+
+Own checks on the trial
+-----------------------
+
+``make own-checks`` on that build passed the scan shift (12 chains), the
+four-state reset and the SLVT share (0.5%), and failed flat timing::
+
+    flat_result: func SS setup wns -0.1 tns -0.1
+    flat_result: func FF hold wns 3.4 tns 0.0
+    flat_timing: FAIL func SS setup WNS -0.1 ps
+
+The path is ``desc_in_valid`` into the spine's root clock-gate enable, the
+top's worst setup path at sign-off, where it read +18.0 ps. Flat timing
+counts the port budgets from the register nearest the mean arrival of all
+registers, the slices' included, and on this build that reference stood
+18.1 ps later than the top's own, against 9 to 11 ps in closure runs 6 to 9.
+The top's ECO kept 20 ps of setup for that offset. The remaining own checks
+were stopped when the next trial began to rewrite the build.
+
+The top's ECO now keeps 30 ps of setup (``eco_setup_margin``, commit
+below), so that the port paths keep that offset and a few picoseconds more
+in hand. On the same routed top (only the two ECO rounds and what follows
+were run again) both rounds routed clean in one round, and the second
+mended its 56 setup endpoints to +31.3 ps by its own analysis.
+``signoff run --only placement,routing,power,slack,clocks,electrical,rebuilt
+--record`` then passed all seven: setup +29.2 ps at SS (``tx_out_ready`` to
+``tx_sent[15]``), hold +16.6 ps at FF, clock-pin slew 39.5 ps, port skew
+33.8 ps, 137.1 mW, 25,081 placed cells, and flat timing passed::
+
+    flat_result: func SS setup wns 8.5 tns 0.0
+    flat_result: func FF hold wns 3.5 tns 0.0
+    flat_timing: PASS every mode and corner without negative slack
+
+``views/`` and the top's rows of ``runs/signoff.csv`` come from this last
+trial. The whole sign-off of both levels and the other own checks were not
+run again on it.
+
+What is still to run
+--------------------
+
+Release 1.1 is declared only from one clean ``make NUM_THREADS=8 signoff``
+of a commit that holds these views and records, with SIGNOFF PASS at both
+levels, every own check passing, and ``signoff run --release`` at both
+levels. None of that has run. The trials above ran in one clone whose
+stamps were renewed by hand between them, so that only the stages that a
+change reaches ran again, and a clean run is the first to build the top
+with the padding and the 30 ps margin from synthesis on.

@@ -537,3 +537,14 @@ unless the row says global route.
      - pass
      - 3,749 um2 of cells, 25,083 cells
      - release_1_1.rst
+   * - release 1.1 trial, ECO margin 30 ps
+     - the same build, ECO rounds again with the top's 30 ps setup margin
+     - kindia_rtx
+     - signoff run --only placement, routing, power, slack, clocks, electrical, rebuilt: pass; flat timing pass (+8.5 ps setup)
+     - +29.2 (sign-off)
+     - 0
+     - +16.6 at FF (sign-off)
+     - 0 (global route)
+     - not run
+     - 3,749 um2 of cells, 25,081 cells
+     - release_1_1.rst

@@ -112,8 +112,11 @@ set eco_hold_setup_margin 20
 # parasitics in the round that inserts them, and the second round read the
 # path at -16.9 ps on its extraction, then mended it to +10.3 only, its own
 # margin (top trial on commit bd7188a). So the top's setup repair in the ECO
-# keeps the same 20 ps.
-set eco_setup_margin 20
+# keeps the same 20 ps, and 30 since release 1.1's trial: there flat timing
+# counted the port budgets 18.1 ps after the top's own reference and read
+# desc_in_valid into the root gate's enable at -0.1 ps, against +18.0 at
+# sign-off.
+set eco_setup_margin 30
 # The first of the top's two ECO rounds splits leaf drivers at their largest
 # size whose clock pins stay slow: route 7's top read 58.1 ps at TT against
 # 60 behind one BUFx16f that the ECO could only leave as it was.

@@ -24,7 +24,9 @@ of commit ecdad8e, with the top's ECO padding of commit 016d130) every
 check of `signoff run` passed at both levels, except the lock check, which
 had nothing to compare outside the project folder, and the top's goals
 check, which failed only on the transmit-rate row that the clone's
-`signoff/pending` still carried (main has removed it). The one clean
+`signoff/pending` still carried (main has removed it). Flat timing failed
+there by 0.1 ps, and passes (+8.5 ps) since the top's ECO keeps 30 ps of
+setup in place of 20. The one clean
 `make signoff`, `signoff run --release` and the release record are still to
 run, so release 1.1 is not declared (`runs/release_1_1.rst`).
 
@@ -47,9 +49,10 @@ figures and judges nothing, since no SDC sets a clock-path limit).
 | RTL coverage | 90% of lines and of branches | 100% at both levels | signoff coverage, commit ecdad8e | met |
 | Murphi models | no error, under 5 minutes each | both pass (80 s and 157 s) | `make model`, commit 20bf209 | met |
 | slice sign-off (layout trial) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; setup +6.9 ps, hold +4.8 ps at FF, clock-pin slew 33.8 ps, port skew 38.9 ps, IR 0.405% VDD and 0.401% VSS, 30.6 mW | `signoff run` on the trial | met in the trial, no clean run yet |
-| top sign-off (layout trial) | SIGNOFF PASS | 28 checks passed, goals failed only on the stale pending row; setup +18.0 ps, hold +16.5 ps at FF, clock-pin slew 39.5 ps, port skew 42.1 ps, IR 1.50% VDD and 1.53% VSS, block 137.1 mW | `signoff run` on the trial | met in the trial, no clean run yet |
+| top sign-off (layout trial) | SIGNOFF PASS | 28 checks passed, goals failed only on the stale pending row; IR 1.50% VDD and 1.53% VSS, DRC and LVS pass; after the 30 ps ECO margin setup +29.2 ps, hold +16.6 ps at FF, clock-pin slew 39.5 ps, port skew 33.8 ps, block 137.1 mW | `signoff run` on the trials | met in the trials, no clean run yet |
+| flat timing (own check, layout trial) | no negative slack | setup +8.5 ps at SS, hold +3.5 ps at FF, both modes | own check on the last trial | met in the trial |
 | slice cells | ceiling 50,000 (estimate 25,000) | 32,251 synthesized, 40,336 placed | trial | under the ceiling |
-| top's own cells | ceiling 26,000 (estimate 13,000) | 15,456 synthesized, 25,083 placed | trial | under the ceiling |
+| top's own cells | ceiling 26,000 (estimate 13,000) | 15,456 synthesized, 25,081 placed | trial | under the ceiling |
 
 ## Targets and results of release 1.0's RTL
 
