@@ -20,15 +20,15 @@ that a late path-quality answer cost), made for the only open item of
 release 1.0, the sustained transmit rate. On the RTL of main the locked
 testbench passes every run and the peak-load workload reads 800.0 Mpps on
 seeds 1 to 24 (`make rate`). In a layout trial of that RTL (a clean clone
-of commit ecdad8e, with the top's ECO padding of commit 016d130) every
-check of `signoff run` passed at both levels, except the lock check, which
-had nothing to compare outside the project folder, and the top's goals
-check, which failed only on the transmit-rate row that the clone's
-`signoff/pending` still carried (main has removed it). Flat timing failed
-there by 0.1 ps, and passes (+8.5 ps) since the top's ECO keeps 30 ps of
-setup in place of 20. The one clean
-`make signoff`, `signoff run --release` and the release record are still to
-run, so release 1.1 is not declared (`runs/release_1_1.rst`).
+of commit ecdad8e, with the top's ECO padding of commit 016d130) the
+slice read SIGNOFF PASS and the top passed 28 checks. The top's goals check
+failed only on the transmit-rate row that the clone's `signoff/pending`
+still carried (main has removed it), and the lock check had nothing to
+compare outside the project folder. Our flat-timing check failed there by
+0.1 ps, and passes (+8.5 ps) since the top's ECO keeps 30 ps of setup in
+place of 20. The one clean `make signoff`, `signoff run --release` and the
+release record are still to run, so release 1.1 is not declared
+(`runs/release_1_1.rst`).
 
 The layouts and the figures in the first table below are release 1.0's
 RTL, from closure run 9, one `make NUM_THREADS=8 signoff` of commit
