@@ -300,8 +300,11 @@ mended its 56 setup endpoints to +31.3 ps by its own analysis.
     flat_timing: PASS every mode and corner without negative slack
 
 ``views/`` and the top's rows of ``runs/signoff.csv`` come from this last
-trial. The whole sign-off of both levels and the other own checks were not
-run again on it.
+trial. On it ``make own-checks`` passed the scan shift (12 chains), the
+four-state reset, flat timing and the SLVT share (997 of 186,425 cells,
+0.5%); the clock-slew, clock-skew, utilization, idle-power and IR-map
+checks were still running when this record was written and are not
+recorded. The whole sign-off of both levels was not run again on it.
 
 What is still to run
 --------------------
