@@ -1,6 +1,6 @@
 # Checks outside the flow: models and the testbench
 
-.PHONY: model bench rate
+.PHONY: model bench rate shared-rows
 
 # Murphi models of the message protocol and the slice pipeline (not in CI)
 model:
@@ -13,3 +13,7 @@ bench:
 # Lost transmit cycles by cause on the workload, seeds 1 to 12, each at 800 Mpps
 rate:
 	tests/rate/run.sh
+
+# Transmit rate with each slice on its own destination rows, measured only
+shared-rows:
+	tests/shared_rows/run.sh

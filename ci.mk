@@ -6,7 +6,7 @@ TOP_NETLIST := build/kindia_rtx/synth.v
 BENCH_CHECKS := lock,design,bench,mutants,coverage
 EARLY_CHECKS := lock sdc constrained exceptions
 
-CI_STEPS := files floorplan-case equiv-retire equiv-count-pend rate count-row window-bench rtx_slice-bench kindia_rtx-bench rtx_slice-gpl kindia_rtx-synth \
+CI_STEPS := files floorplan-case equiv-retire equiv-count-pend rate shared-rows count-row window-bench rtx_slice-bench kindia_rtx-bench rtx_slice-gpl kindia_rtx-synth \
 	rtx_slice-early kindia_rtx-early rtx_slice-floorplan kindia_rtx-floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -64,6 +64,10 @@ ci-equiv-count-pend:
 # Sustained rate on twelve workload seeds, with lost cycles by cause
 ci-rate:
 	$(call ci_step,rate,env RATE_BUILD=$(CI)/rate tests/rate/run.sh)
+
+# Rate with no path-quality row shared between slices, measured only
+ci-shared-rows:
+	$(call ci_step,shared-rows,env SHARED_ROWS_BUILD=$(CI)/shared_rows tests/shared_rows/run.sh)
 
 # Count table against a reference count, with the row-move case of the design review
 ci-count-row:

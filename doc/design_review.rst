@@ -400,8 +400,11 @@ order, the bank budgets over a long stretch and the resets showed no fault.
        needs samples to be dropped, which the testbench's score model does
        not allow, and a second answer path is a port change. The
        specification states the dependence on shared rows.
-     - none: the testbench has no workload without shared rows
-     - open
+     - ``tests/shared_rows`` measures it on the testbench's workload with
+       each row given to one slice: 774.3 to 793.8 Mpps on seeds 1 to 12
+       with a sample on every feedback message, 785.6 to 797.5 with the
+       workload's own samples
+     - open, measured
    * - C2
      - Row X moves from the pending-delta register to the write buffer, an
        op writes X, and an op on X selected four cycles later reads the

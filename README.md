@@ -119,9 +119,13 @@ plan at 1,024.
 - The transmit rate rests on answers shared between slices waiting on one
   destination row (design review C1): the response bus loses 200 to 400
   grants a window to score-fill reservations and gets about as many back
-  from shared answers. Traffic with no row shared and samples at their
-  maximum rate would give an estimated 775 to 787 Mpps. The testbench has no
-  such workload, so no run measures it.
+  from shared answers. The probe `tests/shared_rows` (`make shared-rows`,
+  in CI) runs the workload with each destination row given to one slice:
+  774.3 to 793.8 Mpps on seeds 1 to 12 with a sample on every feedback
+  message, 785.6 to 797.5 with the workload's own samples. With shared rows
+  and a sample on every message, seed 8 reads 798.6. The requirement's 800
+  Mpps therefore holds on the testbench's workload, not for every traffic
+  mix that the interface allows.
 - The locked testbench's score model does not drop a sample when the
   update buffer is full, so `test=random` fails at seed 7 on release 1.0's
   RTL and at seed 11 on 1.1's, on path choices that the interface allows;
