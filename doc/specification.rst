@@ -1329,6 +1329,10 @@ same path. ``tests/count_row`` turns that case into a unit test of the count
 table, and the testbench's ``test=hotrow`` fails on an RTL copy without the
 wait (run record of release 1.1).
 
+The pipeline model holds the start allowance to 12 cycles so that it stays
+under five minutes. A copy at the RTL's 20 cycles passed once with 526,372
+states in 295 s, too near the limit for ``make model`` to run it.
+
 Larger models ran past the limit undecided and were cut down to these sizes
 (messages at retry limit 2 and pipeline at window 3 both passed 280 s; the
 pipeline at retry limit 2 and the allowance at 20 cycles ran past 300 s,

@@ -13,8 +13,9 @@
 -- the replay engine, and the wait of a failed report for the inject path.
 -- The retry limit is 1, because a limit of 2 triples the states and the
 -- liveness check then runs far past five minutes. The start allowance is
--- held to 12 cycles, against the RTL's 20: 16 passes in about four minutes
--- and 20 in just over five.
+-- held to 12 cycles, against the RTL's 20: 16 passes in about four minutes,
+-- and 20 passed once in 295 s (526,372 states), too near the limit to run
+-- by default.
 
 const
   WINDOW: 2;

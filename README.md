@@ -131,7 +131,8 @@ plan at 1,024.
   RTL and at seed 11 on 1.1's, on path choices that the interface allows;
   seed 1, which the sign-off runs, passes (`runs/release_1_1.rst`).
 - The Murphi pipeline model runs the start allowance at 12 cycles, not the
-  RTL's 20: at 20 it took just over the five-minute limit.
+  RTL's 20. A copy at 20 passed once, with 526,372 states in 295 s, too
+  near the five-minute limit for `make model` to run it.
 - Flat timing reads port paths about 10 ps worse than the top's sign-off on
   the slice views, since its port budgets count from a slice register near
   the mean of every register, 9 to 11 ps after the top's own. The top's
