@@ -64,7 +64,7 @@ foreach {kind label} $kinds {
   set count($kind) 0
   set area($kind) 0.0
 }
-set repair_patterns {wire[0-9]* load_slew[0-9]* split[0-9]* rebuffer[0-9]* place[0-9]* max_cap[0-9]* fanout[0-9]* buffer[0-9]* gain[0-9]*}
+set repair_patterns {wire[0-9]* load_slew[0-9]* split[0-9]* rebuffer[0-9]* place[0-9]* max_cap[0-9]* fanout[0-9]* buffer[0-9]* gain[0-9]* max_length[0-9]*}
 
 proc classify {inst} {
   global synthesized macro_names repair_patterns
