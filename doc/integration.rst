@@ -446,11 +446,18 @@ What the block needs from the chip
 Open items
 ----------
 
-The layouts to integrate are those of closure run 9, one clean run of
-release 1.0's RTL at commit 94e1737. There the slice is signed off and the
-top is open only on the sustained transmit rate (799.6 against 800 Mpps). Release 1.1 changes the slice's start rule
-and reaches 800 Mpps on the testbench, but its top has not routed yet, so
-no 1.1 views exist. The ports, pins, budgets and grid are unchanged by
-1.1. One behaviour at ``tx_out`` is new: a slice that catches up can send
-descriptors faster than one in four cycles, and one slice's descriptors can
-leave in consecutive cycles, which the interface document already allows.
+The layouts to integrate are those of release 1.1, one clean run of
+commit 5452375 in which both levels are signed off (SIGNOFF PASS and
+``signoff run --release`` at both). Release 1.1 changes the slice's start
+rule, and its ports, pins, budgets and grid are those of release 1.0; the
+top's committed views are that run's. One behaviour at ``tx_out`` is new:
+a slice that catches up can send descriptors faster than one in four
+cycles, and one slice's descriptors can leave in consecutive cycles,
+which the interface document already allows.
+
+The block reaches 800 Mpps on the testbench's peak-load workload, in which
+the four slices send to a shared set of 48 destinations. When no
+destination is sent to by two slices, the path-quality answers are never
+shared and the block gives 774 to 794 Mpps on the same load (design review
+C1, ``make shared-rows``). Only the shared case has been measured at the
+full rate.

@@ -281,7 +281,7 @@ slice's worst drop sits there.
 
 Release 1.1 changes only when a slice starts its operations, not how many
 it starts over a long stretch, so the peak load and its currents stay as
-above. Its layout trial read 30.6 mW for the slice and 137.1 mW for the
+above. Its release run read 30.6 mW for the slice and 137.1 mW for the
 block on the same workload, and IR drops of 0.405% in the slice and 1.53%
 at the top, within their shares (release 1.1 record).
 
@@ -490,8 +490,9 @@ solves each rail at both levels and draws the maps. Note that it gives each
 SRAM the per-macro estimate alone, while the ``signoff`` ir check adds the
 estimate to the Liberty's power, so the two will not read the same current.
 
-On the release run the check read, at 1.25 x peak with every clock gate
-open:
+On release 1.1's release run the check read, at 1.25 x peak with every
+clock gate open (release 1.0's release run read 1.96% and 2.13% at the
+spine's worst node):
 
 .. list-table::
    :header-rows: 1
@@ -504,21 +505,21 @@ open:
      - verdict (limit 3%)
    * - VDD
      - 0.25%
-     - 0.81%
-     - 1.06%
-     - 1.96%
+     - 0.71%
+     - 0.96%
+     - 1.22%
      - pass
    * - VSS
      - 0.23%
-     - 0.72%
-     - 0.95%
-     - 2.13%
+     - 0.77%
+     - 0.99%
+     - 1.32%
      - pass
 
-The spine's worst node plus the slice's worst reads 2.77% (VDD) and 2.85%
+The spine's worst node plus the slice's worst reads 1.93% (VDD) and 2.09%
 (VSS). The check prints that sum and does not judge it, since the two
 points lie on different paths.
 
 ``runs/kindia_rtx_ir_VDD.png`` and ``runs/kindia_rtx_ir_VSS.png`` are the
 top's maps on M1, and ``runs/rtx_slice_ir_VDD.png`` and
-``runs/rtx_slice_ir_VSS.png`` the slice's (release run).
+``runs/rtx_slice_ir_VSS.png`` the slice's (release 1.1's release run).
