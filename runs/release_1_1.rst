@@ -1,10 +1,14 @@
 Release 1.1
 ===========
 
-Release 1.1 is one revision of the block for one open item of release 1.0:
-the sustained transmit rate on the peak-load workload read 799.6 Mpps
-against 800 in closure run 9 (``signoff/pending``, three attempts). The
-slice's start rule changed, and nothing else in the RTL.
+Release 1.1 is commit 5452375, built by one uninterrupted ``make
+NUM_THREADS=8 signoff`` from a clean clone with an empty build folder.
+Both levels read SIGNOFF PASS, ``signoff run --release`` passes at both,
+and every own check passes (section The release run). It is one revision
+of the block for one open item of release 1.0: the sustained transmit rate
+on the peak-load workload read 799.6 Mpps against 800 in closure run 9
+(``signoff/pending``, three attempts). The slice's start rule changed, and
+nothing else in the RTL.
 
 Lost cycles on the released design
 ----------------------------------
@@ -42,6 +46,7 @@ cycle on any seed, and are left out.
    10, 799.6, 7, 8, 5, 4, 3, 1, 16, 0, 110, 217, 319
    11, 799.3, 11, 33, 4, 1, 4, 3, 37, 1, 96, 252, 334
    12, 799.1, 14, 21, 10, 10, 5, 5, 34, 2, 49, 294, 328
+
 Almost every lost start follows a late answer. A slice's request that meets
 another slice's in one cycle is answered a cycle later, its selection waits,
 the op slots fill behind it, and with one start in any four cycles the slot
@@ -91,6 +96,7 @@ read 800.0 with no idle cycle.
    10, 800.0, 0, 0, 0, 0, 0, 0, 362, 9, 1, 278, 273
    11, 800.0, 0, 8, 0, 0, 0, 0, 495, 14, 12, 281, 285
    12, 800.0, 0, 0, 0, 0, 0, 0, 445, 19, 1, 261, 259
+
 With the allowance the answer columns grow, since a slice now has requests
 waiting much more often, but they no longer cost output cycles. The bus is
 rarely idle for want of a request, and it still loses 223 to 419 cycles to
@@ -143,13 +149,60 @@ expected sums differ by one step. The locked bench passes at seed 1, the
 seed that the sign-off runs, and it stays as it is; the miss is listed in
 the README.
 
+Rows that no two slices share
+-----------------------------
+
+Design review C1 found that the rate rests on path-quality answers that
+serve two slices waiting on one destination row, and estimated 775 to 787
+Mpps for traffic without them. ``tests/shared_rows`` measures it. It runs
+the locked testbench's workload through the rate probe, unchanged except
+that before the first descriptor leaves, each of the workload's 48
+destinations is given to one slice (12 each, queue pairs untouched), and,
+in the ``max`` cases, a sample rides on every feedback message (the
+workload puts one on 60%). The probe fails when a run can't be measured
+(a testbench failure, a missing figure, an unparsed line, a row that two
+slices used), never on the rate. ``make shared-rows`` runs seeds 1 to 6 of
+the first and last columns, and CI runs it; the table comes from
+``SHARED_ROWS_CASES="own-max own-bench bench-max bench-bench"
+tests/shared_rows/run.sh "1 2 3 4 5 6 7 8 9 10 11 12"`` on the RTL of
+release 1.1. Each cell gives Mpps and, in parentheses, idle ``tx_out``
+cycles in the window.
+
+.. csv-table:: Workload with own or shared rows, samples on every message or on 60%
+   :header: "seed", "own rows, every message", "own rows, 60%", "shared rows, every message", "shared rows, 60% (the workload)"
+
+   1, 786.1 (226), 794.4 (89), 800.0 (0), 800.0 (0)
+   2, 788.3 (189), 795.9 (65), 800.0 (0), 800.0 (0)
+   3, 793.8 (100), 797.5 (40), 800.0 (0), 800.0 (0)
+   4, 788.9 (180), 795.2 (77), 800.0 (0), 800.0 (0)
+   5, 791.1 (143), 796.6 (55), 800.0 (0), 800.0 (0)
+   6, 792.6 (120), 795.6 (71), 800.0 (0), 800.0 (0)
+   7, 790.2 (158), 796.6 (55), 800.0 (0), 800.0 (0)
+   8, 774.3 (426), 785.6 (235), 798.6 (22), 800.0 (0)
+   9, 787.1 (210), 793.4 (107), 800.0 (0), 800.0 (0)
+   10, 791.4 (139), 796.7 (52), 800.0 (0), 800.0 (0)
+   11, 788.7 (183), 795.4 (74), 800.0 (0), 800.0 (0)
+   12, 787.5 (203), 796.8 (51), 800.0 (0), 800.0 (0)
+
+With own rows no answer is shared, and every idle ``tx_out`` cycle matches
+a response-bus cycle in which each waiting request was on a bank that a
+score fill had reserved. The block took 0.94 to 0.99 samples in four
+cycles with a sample on every message (82 to 572 dropped with the update
+buffer full), against 0.85 for the workload. Seed 8, the worst, has 31 of
+its 48 rows on bank 1. The workload's own shared rows keep 800.0 on every
+seed, and with a sample on every message seed 8 loses 22 cycles. The
+margin that the allowance gives therefore covers late answers, not grants
+that the bus never makes, and release 1.1 does not change that (What is
+open).
+
 Layout trial
 ------------
 
 The layout was tried on a clean clone of commit ecdad8e with an empty
 build folder (``make NUM_THREADS=8 gds handoff``, from 04:39).
 
-The slice closed. Synthesis gave 32,251 cells (release 1.0: 32,410), and
+The slice closed. Synthesis gave 32,244 standard cells (release 1.0:
+32,410; the synthesis log's 32,251 counts the seven SRAMs too), and
 the final database 40,336 placed standard cells (40,433), of them 4,902
 hold buffers (4,870) and 753 clock buffers (748); global route read +0.7 ps of setup (release 1.0: -6.5), the
 detailed route and the ECO's one round left no marker. A whole
@@ -219,51 +272,11 @@ power 137.1 mW (SRAMs an estimate), DRC and LVS pass, no router marker,
 mutants 26 of 30 and 19 of 20 on the locked bench. ``--record`` wrote both
 levels' figures, which ``runs/signoff.csv`` now holds.
 
-.. list-table:: Release 1.0 (closure run 9) against the release 1.1 trial
-   :header-rows: 1
-
-   * - figure
-     - closure run 9
-     - 1.1 trial
-   * - workload rate, seed 1
-     - 799.6 Mpps
-     - 800.0 Mpps
-   * - workload rate, seeds 1 to 12
-     - 798.1 to 799.8
-     - 800.0 on each
-   * - ``test=random`` rate, seed 1
-     - 750.7 Mpps
-     - 759.2 Mpps
-   * - latency, descriptor and NACK
-     - 14 and 17 cycles
-     - 14 and 17 cycles
-   * - slice cells, synthesized and placed
-     - 32,410 and 40,433
-     - 32,251 and 40,336
-   * - top's own cells, synthesized and placed
-     - 15,456 and 24,493
-     - 15,456 and 25,083
-   * - slice setup and hold (FF)
-     - +9.0 and +3.7 ps
-     - +6.9 and +4.8 ps
-   * - top setup and hold (FF)
-     - +20.3 and +17.7 ps
-     - +18.0 and +16.5 ps
-   * - IR drop, slice and top (worse rail)
-     - 0.411% and 1.71%
-     - 0.405% and 1.53%
-   * - power, slice and block
-     - 30.6 and 137.3 mW
-     - 30.6 and 137.1 mW
-   * - die area, top
-     - 88,993 um2
-     - 88,993 um2
-
 The top's 590 more placed cells are hold buffers: 6,714 against 6,083 in
-run 9 by the breakdown script, inserted 400 at the tree stage (3,910 in run
+run 9 by the breakdown script (6,713 in the release run), inserted 400 at the tree stage (3,910 in run
 9), 685 at global route (439) and 1,599 in the two ECO rounds (1,734). We
 did not trace why the tree stage repaired so much less this time. The
-slice's synthesized count fell by 159 cells although the change adds a
+slice's synthesized count fell by 166 cells although the change adds a
 9-bit register and its compare; we did not trace where synthesis saved
 them.
 
@@ -306,13 +319,184 @@ four-state reset, flat timing and the SLVT share (997 of 186,425 cells,
 checks were still running when this record was written and are not
 recorded. The whole sign-off of both levels was not run again on it.
 
-What is still to run
---------------------
+The release run
+---------------
 
-Release 1.1 is declared only from one clean ``make NUM_THREADS=8 signoff``
-of a commit that holds these views and records, with SIGNOFF PASS at both
-levels, every own check passing, and ``signoff run --release`` at both
-levels. None of that has run. The trials above ran in one clone whose
-stamps were renewed by hand between them, so that only the stages that a
-change reaches ran again, and a clean run is the first to build the top
-with the padding and the 30 ps margin from synthesis on.
+The run built commit 5452375 in a clean clone with an empty build folder
+and nothing else changed in it: ``make NUM_THREADS=8 signoff``, from 09:29
+to 12:20, both levels to GDS, the slice's views, ``make handoff``,
+``signoff run`` on each level and ``make own-checks``. It exits 0. ``signoff
+run --release`` then ran on both levels in the same clone, each with its
+own ``--out`` (from 11:42, while the own checks were running, to 12:40).
+
+The flow repeated the trials. The slice's synthesized netlist and timing
+views are those of the trial byte for byte, and so are the top's netlist
+and its routed parasitics apart from the date line. Its ECO again routed
+clean in one round each time::
+
+    eco: 2229 cells added, 4412 nets routed again
+    eco: routed clean in 1 rounds
+
+``make handoff`` passed at both levels, and the top's views that it built
+equal the committed ``views/`` (the rebuilt check, below). The sign-off's
+record check found the figures of ``runs/signoff.csv`` again at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``signoff run``
+     - ``signoff run --release``
+   * - rtx_slice
+     - SIGNOFF PASS rtx_slice: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults
+     - SIGNOFF PASS rtx_slice: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults
+   * - kindia_rtx
+     - SIGNOFF PASS kindia_rtx: 31 passed; not applicable: frozen, antenna,
+       faults
+     - SIGNOFF PASS kindia_rtx: 31 passed; not applicable: frozen,
+       antenna, faults
+
+Some lines from the top's report::
+
+    goals bench_tx_mpps | 800 (at least 800)
+    goals die_area_um2 | 88993 (at most 91000)
+    slack setup/func/SS | 0.029164 ns (at least 0), tx_out_ready to tx_sent[15]$_SDFFE_PP0P_/D
+    slack hold/func/FF | 0.01658 ns (at least 0), u_tx_merge.merge[3].count[2]$_SDFF_PP0_/QN to u_tx_merge.round_robin[0]$_SDFFE_PP0P_/D
+    rebuilt views/kindia_rtx_ff.lib | 0 entries differ from build/handoff/kindia_rtx/kindia_rtx_ff.lib
+    levels rtx_slice | build/signoff/rtx_slice/report.json says PASS
+
+At the top the mutants check of the whole run counts ``tests/mutants`` as
+well (27 of 30 with one proved equivalent, 20 of 20); the release run
+counts the locked testbench alone, 26 of 30 (86.7% against 85%) and 19 of
+20. The lock check of both release runs found its 12 locked files
+unchanged and no pending row.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - PASS, 12 chains through the top's and the slices' final netlists
+   * - four-state reset
+     - PASS at both levels, synthesized and final netlists
+   * - flat timing
+     - PASS, setup +8.5 ps at SS, hold +3.5 ps at FF, func and shift
+   * - SLVT share
+     - PASS, 997 of 186,425 cells (0.5%) against 28%
+   * - clock-tree slew
+     - PASS with nothing to judge: no SDC sets a clock-path slew limit.
+       Register and macro clock pins read at most 45.4 ps, buffer,
+       inverter and gate pins up to 167.8 ps (a slice's count-SRAM clock
+       buffer, shift mode at FF)
+   * - clock skew (our own bound, 62.5 ps from the mean)
+     - PASS at SS, TT and FF, both levels; the flat block at SS spans
+       -54.8 to +56.2 ps about its mean of 632.3 ps
+   * - utilization
+     - PASS, slice 58.0%, top 88.1% (spine 38.9%), no limit set
+   * - idle power
+     - PASS, idle 4.44 mW is 9.8% of full load 45.45 mW (standard cells,
+       TT), limit 15%; SRAMs 43.0 mW (estimate) left out
+   * - IR map at 1.25 times peak
+     - PASS, VDD 1.22% and VSS 1.32% (the spine's worst node), bumps to
+       slice pins plus slice 0.96% and 0.99%, limit 3%
+
+Release 1.0 against release 1.1
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (closure run 9)
+     - release 1.1 (release run)
+   * - workload rate, seed 1
+     - 799.6 Mpps
+     - 800.0 Mpps
+   * - workload rate, seeds 1 to 12 (``make rate``)
+     - 798.1 to 799.8
+     - 800.0 on each
+   * - idle ``tx_out`` cycles in the window, seeds 1 to 12
+     - 3 to 31
+     - 0
+   * - ``test=random`` and ``test=incast`` rate, seed 1
+     - 750.7 and 799.8 Mpps
+     - 759.2 and 799.8 Mpps
+   * - latency, descriptor and NACK
+     - 14 and 17 cycles
+     - 14 and 17 cycles
+   * - slice cells, synthesized and placed
+     - 32,410 and 40,433
+     - 32,244 and 40,336
+   * - top's own cells, synthesized and placed
+     - 15,456 and 24,493
+     - 15,456 and 25,081
+   * - hold buffers, slice and top
+     - 4,870 and 6,083
+     - 4,902 and 6,713
+   * - slice setup at SS, hold at FF
+     - +9.0 and +3.7 ps
+     - +6.9 and +4.8 ps
+   * - top setup at SS, hold at FF
+     - +20.3 and +17.7 ps
+     - +29.2 and +16.6 ps
+   * - flat setup at SS, hold at FF
+     - +9.6 and +2.2 ps
+     - +8.5 and +3.5 ps
+   * - clock-pin slew at TT, slice and top
+     - 29.6 and 48.0 ps
+     - 33.8 and 39.5 ps
+   * - port-register skew at SS, slice and top
+     - 34.1 and 33.5 ps
+     - 38.9 and 33.8 ps
+   * - IR drop at sign-off, slice and top (worse rail)
+     - 0.411% and 1.71%
+     - 0.405% and 1.53%
+   * - power on the workload, slice and block
+     - 30.6 and 137.3 mW
+     - 30.6 and 137.1 mW
+   * - IR map at 1.25 times peak, VDD and VSS (own check)
+     - 1.33% and 1.57%
+     - 1.22% and 1.32%
+   * - idle standard-cell power
+     - 10.0% of full load
+     - 9.8% of full load
+   * - die area, slice and top
+     - 17,646 and 88,993 um2
+     - 17,646 and 88,993 um2
+
+The top's placed cells grew by 588, all of them hold buffers (6,713
+against 6,083), as in the trial above. The slice's placed cells fell by 97
+and its synthesized cells by 166.
+
+What is open
+------------
+
+- Rows that no two slices share (design review C1). The rate of 800 Mpps
+  holds on the testbench's workload, where the four slices send to the
+  same 48 destination rows and one path-quality answer often serves two
+  slices. ``tests/shared_rows`` (``make shared-rows``, in CI) runs that
+  workload with each row given to one slice and measures 774.3 to 793.8
+  Mpps on seeds 1 to 12 with a sample on every feedback message, and
+  785.6 to 797.5 with the workload's own samples. Every idle ``tx_out``
+  cycle there is a response-bus cycle in which each waiting request was
+  on a bank that a score fill had reserved. With shared rows and a sample
+  on every message, seed 8 reads 798.6 and the other eleven 800.0. The fix
+  is a score fill that never takes a cycle from a waiting request, or a
+  second answer path, both changes to the spine and the second a port
+  change on the slice. Neither is in this release.
+- The locked testbench's score model does not drop a sample when the
+  update buffer is full, so ``test=random`` fails at seed 11 on this RTL
+  (section A bench weakness found on the way). The sign-off's seed passes.
+- The Murphi pipeline model runs the allowance at 12 cycles. A copy at 20
+  passed once in 295 s, too near the five-minute limit for ``make model``.
+- Carried from release 1.0: slew inside the clock trees is read but not
+  judged, since no SDC sets a clock-path limit; the hold-buffer counts;
+  the surviving mutants (slice 6 and 97, top 10, 13 and 17, each with its
+  reason in the release 1.0 record).

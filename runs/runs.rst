@@ -548,3 +548,25 @@ unless the row says global route.
      - not run
      - 3,749 um2 of cells, 25,081 cells
      - release_1_1.rst
+   * - shared-rows probe
+     - 672e981 (RTL of ecdad8e)
+     - both, testbench
+     - workload with each destination row given to one slice, seeds 1 to 12: 774.3 to 793.8 Mpps with a sample on every feedback message; the bench's own rows 800.0
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_1.rst
+   * - release 1.1 release run
+     - 5452375, clean clone, one make signoff
+     - both
+     - whole sign-off: SIGNOFF PASS at both levels, ``--release`` SIGNOFF PASS at both; every own check passes
+     - +6.9 slice, +29.2 top (sign-off)
+     - 0
+     - +4.8 slice, +16.6 top at FF (sign-off)
+     - 0 (global route)
+     - pass
+     - 5,518 and 3,749 um2 of cells, 40,336 and 25,081 cells
+     - release_1_1.rst

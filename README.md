@@ -12,97 +12,73 @@ one transmit descriptor per cycle when every slice has work.
 
 The routed slice is `runs/rtx_slice_routed.png`, and the IR maps of both
 rails at both levels at 1.25 times peak load are `runs/*_ir_*.png`, all from
-closure run 8, whose layouts closure run 9 repeated byte for byte.
+release 1.1's release run.
 
-Release 1.1 is in progress and not declared. Its one change is the
-slice's start rule (a start allowance that lets a slice make up starts
-that a late path-quality answer cost), made for the only open item of
-release 1.0, the sustained transmit rate. On the RTL of main the locked
-testbench passes every run and the peak-load workload reads 800.0 Mpps on
-seeds 1 to 24 (`make rate`). In a layout trial of that RTL (a clean clone
-of commit ecdad8e, with the top's ECO padding of commit 016d130) the
-slice read SIGNOFF PASS and the top passed 28 checks. The top's goals check
-failed only on the transmit-rate row that the clone's `signoff/pending`
-still carried (main has removed it), and the lock check had nothing to
-compare outside the project folder. Our flat-timing check failed there by
-0.1 ps, and passes (+8.5 ps) since the top's ECO keeps 30 ps of setup in
-place of 20. The one clean `make signoff`, `signoff run --release` and the
-release record are still to run, so release 1.1 is not declared
-(`runs/release_1_1.rst`).
+Release 1.1 is commit 5452375, and it is signed off. One `make
+NUM_THREADS=8 signoff` of that commit in a clean clone with an empty build
+folder gave SIGNOFF PASS at both levels, and every own check passed;
+`signoff run --release` then passed at both levels (`runs/release_1_1.rst`).
+Its one change from release 1.0 is the slice's start rule: a start
+allowance that lets a slice make up starts that a late path-quality answer
+cost, made for release 1.0's only open item, the transmit rate (799.6
+against 800 Mpps). The commits after 5452375 add records, a probe, a
+fix to the cell-breakdown report script and document updates, and change
+no file of the design, its flow or its sign-off configuration.
 
-The layouts and the figures in the first table below are release 1.0's
-RTL, from closure run 9, one `make NUM_THREADS=8 signoff` of commit
-94e1737 in a clean clone with an empty build folder: the slice reads
-SIGNOFF PASS, and the top SIGNOFF OPEN with 30 checks passed and the goals
-check open only on the transmit rate (799.6 against 800 Mpps). Every one
-of our own checks passed there (the clock-tree slew check reads its
-figures and judges nothing, since no SDC sets a clock-path limit).
+The rate of 800 Mpps holds on the testbench's peak-load workload, in which
+the slices send to shared destination rows. With each row given to one
+slice it measures 774 to 794 Mpps (What is open, first item).
 
-## Release 1.1 so far
+## Targets and results
 
-| target | limit | measured | source | status |
+Every figure below comes from release 1.1's release run: one `make
+NUM_THREADS=8 signoff` of commit 5452375 in a clean clone with an empty
+build folder, which builds both levels to GDS, the hand-off views, a whole
+`signoff run` at each level and the own checks. Slack is at SS for setup
+and at SS and FF for hold, with 5% OCV derates and the SDC's uncertainty,
+on extracted parasitics, as `signoff` reads it. Release 1.0's figures are
+in `runs/release_1_0.rst` and `runs/closure_run.rst`, and the two releases
+side by side in `runs/release_1_1.rst`.
+
+| target | limit | measured (release run) | source | status |
 | --- | --- | --- | --- | --- |
-| sustained transmit rate, peak-load workload | at least 800 Mpps | 800.0 Mpps at seed 1 (the sign-off's seed), and on seeds 2 to 24 with no idle `tx_out` cycle in the window | `tb/run.sh`, `signoff run --only bench` and `make rate`, commit ecdad8e | met on the RTL |
-| testbench, both levels | every run passes | 12 of 12 at seed 1 | `signoff run --only lock,design,bench,mutants,coverage`, commit ecdad8e | met |
-| descriptor to transmit, NACK to replay latency | at most 16 and 22 cycles | 14 and 17 | signoff bench, commit ecdad8e | met |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30, 18 of 20; top 26 of 30 and 19 of 20 by the locked bench, 27 of 30 and 20 of 20 with `tests/mutants` | signoff mutants, commits ecdad8e and c4cd6fa | met |
-| RTL coverage | 90% of lines and of branches | 100% at both levels | signoff coverage, commit ecdad8e | met |
-| Murphi models | no error, under 5 minutes each | both pass (80 s and 157 s) | `make model`, commit 20bf209 | met |
-| slice sign-off (layout trial) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; setup +6.9 ps, hold +4.8 ps at FF, clock-pin slew 33.8 ps, port skew 38.9 ps, IR 0.405% VDD and 0.401% VSS, 30.6 mW | `signoff run` on the trial | met in the trial, no clean run yet |
-| top sign-off (layout trial) | SIGNOFF PASS | 28 checks passed, goals failed only on the stale pending row; IR 1.50% VDD and 1.53% VSS, DRC and LVS pass; after the 30 ps ECO margin setup +29.2 ps, hold +16.6 ps at FF, clock-pin slew 39.5 ps, port skew 33.8 ps, block 137.1 mW | `signoff run` on the trials | met in the trials, no clean run yet |
-| flat timing (own check, layout trial) | no negative slack | setup +8.5 ps at SS, hold +3.5 ps at FF, both modes | own check on the last trial | met in the trial |
-| slice cells | ceiling 50,000 (estimate 25,000) | 32,251 synthesized, 40,336 placed | trial | under the ceiling |
-| top's own cells | ceiling 26,000 (estimate 13,000) | 15,456 synthesized, 25,081 placed | trial | under the ceiling |
-
-## Targets and results of release 1.0's RTL
-
-Every figure below comes from closure run 9 (`runs/closure_run.rst`): one
-`make NUM_THREADS=8 signoff` of commit 94e1737 in a clean clone with an
-empty build folder, which builds both levels to GDS, the hand-off views, a
-whole `signoff run` at each level and the own checks. Its layouts (DEF)
-and netlists are byte for byte those of closure runs 7 and 8; the top's
-committed views and recorded figures came from run 7. Slack is at SS for setup and at SS and FF for hold,
-with 5% OCV derates and the SDC's uncertainty, on extracted parasitics, as
-`signoff` reads it.
-
-| target | limit | measured (closure run 9) | source | status |
-| --- | --- | --- | --- | --- |
-| slice setup slack at SS | no negative slack | +9.0 ps | signoff slack | met |
-| slice hold slack at SS and FF | no negative slack | +3.7 ps at FF, +6.5 ps at SS | signoff slack | met |
-| slice clock-pin slew at TT | at most 60 ps | 29.6 ps | signoff clocks | met |
-| slice port-register skew | within 62.5 ps of the mean | 34.1 ps at SS | signoff clocks | met |
-| slice data slew | at most 320 ps | 254 ps | signoff electrical | met |
-| slice IR drop at peak load | at most 0.5% (the slice's share) | 0.411% VDD, 0.407% VSS | signoff ir | met |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` SIGNOFF PASS | `signoff run` | met |
+| slice setup slack at SS | no negative slack | +6.9 ps | signoff slack | met |
+| slice hold slack at SS and FF | no negative slack | +4.8 ps at FF, +6.2 ps at SS | signoff slack | met |
+| slice clock-pin slew at TT | at most 60 ps | 33.8 ps | signoff clocks | met |
+| slice port-register skew | within 62.5 ps of the mean | 38.9 ps at SS (37.3 at TT, 34.8 at FF) | signoff clocks | met |
+| slice data slew | at most 320 ps | 255 ps | signoff electrical | met |
+| slice IR drop at peak load | at most 0.5% (the slice's share) | 0.405% VDD, 0.401% VSS | signoff ir | met |
 | slice DRC, LVS, routing | clean | pass, 0 router markers | signoff drc, lvs, routing | met |
 | slice die area | at most 18,000 um2 | 17,646 um2 | signoff goals | met |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run` | met |
-| top setup slack at SS | no negative slack | +20.3 ps | signoff slack | met |
-| top hold slack at SS and FF | no negative slack | +17.7 ps at FF, +22.9 ps at SS | signoff slack | met |
-| top clock-pin slew at TT | at most 60 ps | 48.0 ps | signoff clocks | met |
-| top port-register skew | within 62.5 ps of the mean | 33.5 ps | signoff clocks | met |
-| top data slew | at most 320 ps | 252 ps | signoff electrical | met |
-| top IR drop at peak load | at most 1.9% (the top's share) | 1.44% VDD, 1.71% VSS | signoff ir | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed; `--release` SIGNOFF PASS | `signoff run` | met |
+| top setup slack at SS | no negative slack | +29.2 ps | signoff slack | met |
+| top hold slack at SS and FF | no negative slack | +16.6 ps at FF, +30.4 ps at SS | signoff slack | met |
+| top clock-pin slew at TT | at most 60 ps | 39.5 ps | signoff clocks | met |
+| top port-register skew | within 62.5 ps of the mean | 42.2 ps at FF (33.8 at SS, 37.8 at TT) | signoff clocks | met |
+| top data slew | at most 320 ps | 256 ps | signoff electrical | met |
+| top IR drop at peak load | at most 1.9% (the top's share) | 1.50% VDD, 1.53% VSS | signoff ir | met |
 | top DRC, LVS, routing | no class beyond a stock block's | pass, 0 router markers | signoff drc, lvs, routing | met |
 | top die area | at most 91,000 um2 | 88,993 um2 | signoff goals | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed, goals open on the transmit rate | `signoff run` | open (transmit rate only) |
-| sustained transmit rate, peak-load workload | at least 800 Mpps | 799.6 Mpps | signoff goals (bench) | open in run 9 after three attempts; 800.0 on release 1.1's RTL (table above) |
+| top views | committed `views/` equal the built ones | equal (LEF, Liberty at SS, TT, FF) | signoff rebuilt | met |
+| sustained transmit rate, peak-load workload | at least 800 Mpps | 800.0 Mpps at seed 1; 800.0 on seeds 1 to 24 with no idle `tx_out` cycle (`make rate`) | signoff goals (bench) | met on the workload; 774 to 794 with no row shared (What is open) |
 | descriptor to transmit latency | at most 16 cycles | 14 | signoff bench | met |
 | NACK to replay latency | at most 22 cycles | 17 | signoff bench | met |
-| power on the peak-load workload | (figure) | slice 30.6 mW, block 137.3 mW (SRAMs an estimate) | signoff power | measured |
-| IR drop at 1.25 times peak, every clock gate open | at most 3% per rail | VDD 1.33%, VSS 1.57% (worst of the slice and spine paths) | own check | met |
-| idle standard-cell power | at most 15% of full load | 4.58 mW, 10.0% of the 45.65 mW full load (standard cells, TT) | own check | met |
+| power on the peak-load workload | (figure) | slice 30.6 mW, block 137.1 mW (SRAMs an estimate) | signoff power | measured |
+| IR drop at 1.25 times peak, every clock gate open | at most 3% per rail | VDD 1.22%, VSS 1.32% (the spine's worst node); bumps to slice pins plus slice 0.96% and 0.99% | own check | met |
+| idle standard-cell power | at most 15% of full load | 4.44 mW, 9.8% of the 45.45 mW full load (standard cells, TT) | own check | met |
 | scan shift through every chain | every bit out as sent | 12 chains | own check | met |
 | four-state reset | no control output unknown after reset | none unknown, both levels | own check | met |
-| flat timing across the hierarchy | no negative slack | setup +9.6 ps at SS (`tx_out_ready` to `tx_sent[15]`), hold +2.2 ps at FF, both modes | own check | met |
-| clock-tree slew, every pin of both trees, each mode at SS, TT and FF | none set: no SDC limits clock-path slew, so the check reads and judges nothing | register and macro clock pins at most 51.7 ps at SS (48.0 at TT); buffer, inverter and gate pins up to 179.1 ps, 58 of them over 100 ps at SS (closure run 9) | own check | figures only, nothing judged (see What is open) |
-| clock skew at every register (our bound) | within 62.5 ps of the mean | every register of both levels within it at SS, TT and FF (flat block at SS: -51.9 to +56.5 ps) | own check | met |
-| SLVT share | at most 28% | 0.6% | own check | met |
+| flat timing across the hierarchy | no negative slack | setup +8.5 ps at SS, hold +3.5 ps at FF, both modes | own check | met |
+| clock-tree slew, every pin of both trees, each mode at SS, TT and FF | none set: no SDC limits clock-path slew, so the check reads and judges nothing | register and macro clock pins at most 45.4 ps; buffer, inverter and gate pins up to 167.8 ps | own check | figures only, nothing judged (What is open) |
+| clock skew at every register (our bound) | within 62.5 ps of the mean | every register of both levels within it at SS, TT and FF (flat block at SS: -54.8 to +56.2 ps) | own check | met |
+| SLVT share | at most 28% | 0.5% | own check | met |
 | testbench, both levels | every run passes | every run passes | signoff bench | met |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30, 18 of 20; top 27 of 30 (1 proved equivalent), 20 of 20 | signoff mutants | met; survivors listed in `runs/release_1_0.rst` |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30, 18 of 20; top 26 of 30, 19 of 20 by the locked testbench (`--release`), 27 of 30 (1 proved equivalent) and 20 of 20 with `tests/mutants` | signoff mutants | met; survivors listed in `runs/release_1_0.rst` |
 | RTL coverage | 90% of lines and of branches | 100% at both levels | signoff coverage | met |
-| Murphi models | no error, under 5 minutes each | both pass (66 s and 21 s) | `make model`, commit f7eac62 | met |
-| slice cells (synthesis) | ceiling 50,000 (estimate 25,000) | 32,410 (40,433 placed) | signoff size | under the ceiling, 30% over the estimate |
-| top's own cells (synthesis) | ceiling 26,000 (estimate 13,000) | 15,456 (24,493 placed) | signoff size | under the ceiling, 19% over the estimate |
+| Murphi models | no error, under 5 minutes each | both pass (80 s and 157 s) | `make model`, commit 20bf209 | met |
+| slice cells | at most 75,000 in signoff's size check (50,000 planned, estimate 25,000) | 32,244 synthesized, 40,336 placed | signoff size, `scripts/cell_breakdown.tcl` | under the ceiling, 29% over the estimate |
+| top's own cells | at most 39,000 in signoff's size check (26,000 planned, estimate 13,000) | 15,456 synthesized, 25,081 placed | signoff size, `scripts/cell_breakdown.tcl` | under the ceiling, 19% over the estimate |
 
 The planned size, as corrected at trial synthesis: `WINDOW` is 512, at the
 bottom of its range, so the block has 30 SRAM macros (in each slice six
@@ -111,11 +87,6 @@ plan at 1,024.
 
 ## What is open
 
-- Release 1.1 is not declared: the one clean `make signoff` of main, the
-  `signoff run --release` at both levels and the release record have not
-  run. `views/` and `runs/signoff.csv` already hold the trial's figures;
-  that a clean run of the same flow at the same thread count repeats them
-  is what its rebuilt and record checks will show.
 - The transmit rate rests on answers shared between slices waiting on one
   destination row (design review C1): the response bus loses 200 to 400
   grants a window to score-fill reservations and gets about as many back
@@ -125,7 +96,9 @@ plan at 1,024.
   message, 785.6 to 797.5 with the workload's own samples. With shared rows
   and a sample on every message, seed 8 reads 798.6. The requirement's 800
   Mpps therefore holds on the testbench's workload, not for every traffic
-  mix that the interface allows.
+  mix that the interface allows. The fix is a score fill that never takes
+  a cycle from a waiting request, or a second answer path; neither is in
+  release 1.1.
 - The locked testbench's score model does not drop a sample when the
   update buffer is full, so `test=random` fails at seed 7 on release 1.0's
   RTL and at seed 11 on 1.1's, on path choices that the interface allows;
@@ -133,38 +106,34 @@ plan at 1,024.
 - The Murphi pipeline model runs the start allowance at 12 cycles, not the
   RTL's 20. A copy at 20 passed once, with 526,372 states in 295 s, too
   near the five-minute limit for `make model` to run it.
-- Flat timing reads port paths about 10 ps worse than the top's sign-off on
-  the slice views, since its port budgets count from a slice register near
-  the mean of every register, 9 to 11 ps after the top's own. The top's
-  ECO keeps 20 ps of setup for that (closure run 9: +20.3 ps at sign-off,
-  +9.6 ps flat); the offset itself, the slices' registers a little after
-  the top's, is not mended.
-- Hold at FF read flat is +2.2 ps on a path from a slice into the top
-  (`u_slice3` `tx_data[41]` to a `u_tx_merge` entry), against +17.7 ps in
-  the top's sign-off on the slice views.
-- Hold repair at the top's tree stage inserts 3,910 buffers since the gate
-  branches are balanced (1,368 before), and the ECO 1,734; routing and
+- Flat timing counts the port budgets from a register near the mean of
+  every register, the slices' included, which stood 18.1 ps after the
+  top's own in the release 1.1 trial. The top's ECO keeps 30 ps of setup
+  for that (release run: +29.2 ps at sign-off, +8.5 ps flat); the offset
+  itself, the slices' registers a little after the top's, is not mended.
+- Hold buffers: 6,713 at the top and 4,902 in each slice. Routing and
   both ECO rounds stay clean, and no limit applies, but the count is
-  watched.
+  watched. The top's tree stage inserted 400 this time against 3,910 in
+  closure run 9, which we did not trace.
 - Slew inside the clock trees: no SDC sets a clock-path slew limit, so our
   clock-slew check reads every tree pin in each mode at SS, TT and FF and
   judges nothing. Register and macro clock pins are within the sign-off's
-  60 ps at TT, but 58 pins of buffers, inverters and gates read over 100 ps
-  at SS, worst 177 ps at each slice's four count-SRAM clock buffers, which
-  share a level-2 tree net with a driver about 96 um away
-  (`runs/own_checks.rst`). A clock-path limit would need those nets
-  buffered at both levels and another closure; not done.
+  60 ps at TT, but pins of buffers, inverters and gates read up to 167.8
+  ps, worst at each slice's count-SRAM clock buffers, which share a
+  level-2 tree net with a distant driver (`runs/own_checks.rst`). A
+  clock-path limit would need those nets buffered at both levels and
+  another closure; not done.
 - Surviving mutants: slice 6, 97 (and 23, 101, proved equivalent), top 10,
   13 and 17, each with its reason in `runs/release_1_0.rst`. On 1.1's RTL
   the locked bench also misses top mutants 6 and 97, which
   `tests/mutants` catches (`runs/release_1_1.rst`).
-- The figures above on flat timing, hold and clock trees are closure run
-  9's, on release 1.0's RTL.
 
 ## Runs
 
 Release 1.0 (commit 9446229, `runs/release_1_0.rst`) was the first
 clean `make signoff` of both levels; its surviving mutants are listed
+there. Release 1.1 (commit 5452375, `runs/release_1_1.rst`) is the first
+signed off at both levels, after two layout trials of its RTL recorded
 there. Routes 5 to 7 (`runs/route_5.rst`, `runs/route_7.rst`) were trial
 copies that closed clock-pin slew, port-register skew, hold, data slew and
 the M4.W.3 markers one class at a time. The closure runs
@@ -216,10 +185,11 @@ place from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off of the sources, testbench, coverage and mutants at both levels, the rate probe, the count-table and send-window benches, the slice through global placement, early sign-off of both levels, and the floorplan checks |
+| `make ci` | the test command: sign-off of the sources, testbench, coverage and mutants at both levels, the rate and shared-rows probes, the count-table and send-window benches, the slice through global placement, early sign-off of both levels, and the floorplan checks |
 | `make bench` | every testbench run on the RTL (`BENCH_SEED=n tb/run.sh` for another seed) |
 | `make model` | the Murphi models (not in CI) |
 | `make rate` | the workload on seeds 1 to 12 through a probe around the locked testbench: lost transmit cycles by cause, and a failure unless every seed reads 800.0 Mpps (in CI) |
+| `make shared-rows` | the workload with each destination row given to one slice, and with the bench's own rows, seeds 1 to 6: the rate and lost cycles, measured only (in CI) |
 | `make gds` | both levels to GDS, with the slice's views for the top |
 | `make signoff` | `make gds`, `make handoff`, then `signoff run` on both levels and `make own-checks` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of both levels into build/handoff, with checks that they load and agree |
