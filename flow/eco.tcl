@@ -87,7 +87,89 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffe
 if {![info exists eco_hold_setup_margin]} {
   set eco_hold_setup_margin 0
 }
+# Registers that a hardened block's outputs load may keep a larger hold
+# margin than the rest (eco_block_fed_hold_margin), because flat timing reads
+# those paths worse than timing on the block's views does. The margin is
+# given as extra hold uncertainty on their clock pins for this repair alone,
+# on top of the constraints' own.
+set block_fed_clock_pins {}
+if {[info exists eco_block_fed_hold_margin] && [llength $hardened_blocks] > 0} {
+  set sdc_text [read [set file [open $::env(SDC)]]]
+  close $file
+  set hold_uncertainty [dict create]
+  foreach {-> value clock_name} [regexp -all -inline -line \
+      {^\s*set_clock_uncertainty\s+-hold\s+(\S+)\s+\[get_clocks\s+(\S+)\]} $sdc_text] {
+    dict set hold_uncertainty $clock_name $value
+  }
+  set extra [expr {$eco_block_fed_hold_margin - $eco_hold_margin}]
+  # The registers that each block output reaches through logic, found on
+  # the database's nets
+  set registers [dict create]
+  foreach register [all_registers -cells] {
+    dict set registers [[sta::sta_to_db_inst $register] getName] $register
+  }
+  set register_pins [dict create]
+  set visited [dict create]
+  set front {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hardened_blocks} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend front [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $visited [$net getName]]} continue
+      dict set visited [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] in $hardened_blocks} continue
+        if {[dict exists $registers $name]} {
+          foreach clock_pin [get_pins -quiet -of_objects [dict get $registers $name] -filter "is_clock"] {
+            dict set register_pins [get_full_name $clock_pin] $clock_pin
+          }
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  # Clocks are looked up first, since each new uncertainty would make the
+  # next lookup time the design again
+  set pins_by_clock [dict create]
+  dict for {name clock_pin} $register_pins {
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] != 1} {
+      error "eco: $name is clocked by [llength $clocks] clocks"
+    }
+    dict lappend pins_by_clock [get_name [lindex $clocks 0]] $clock_pin
+  }
+  dict for {clock_name clock_pins} $pins_by_clock {
+    if {![dict exists $hold_uncertainty $clock_name]} {
+      error "eco: $::env(SDC) sets no hold uncertainty on $clock_name"
+    }
+    set_clock_uncertainty -hold [expr {[dict get $hold_uncertainty $clock_name] + $extra}] $clock_pins
+    lappend block_fed_clock_pins {*}$clock_pins
+  }
+  if {[llength $block_fed_clock_pins] == 0} {
+    error "eco: no register is loaded by a hardened block"
+  }
+  puts "eco: [llength $block_fed_clock_pins] registers loaded by hardened blocks keep $eco_block_fed_hold_margin ps of hold margin, the rest $eco_hold_margin ps"
+}
 repair_timing -hold -hold_margin [expr {$eco_hold_margin + 3}] -setup_margin $eco_hold_setup_margin
+if {[llength $block_fed_clock_pins] > 0} {
+  unset_clock_uncertainty -hold $block_fed_clock_pins
+}
 
 # Only new and resized cells move while they are legalized
 set held {}

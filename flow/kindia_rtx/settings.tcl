@@ -102,20 +102,24 @@ set routing_adjustment 0.25
 # Clock-tree pins over 80 ps on the extracted routes are mended, which leaves
 # 5 ps of the limit for the ECO's own reroutes
 set eco_clock_slew_target 80
-# The top's ECO keeps more hold margin than the slice's, because flat timing,
-# which reads the slices in full, finds hold at FF up to 12 ps worse than the
-# top's sign-off on the slice views.
-set eco_hold_margin 15
+# Flat timing, which reads the slices in full, finds hold at FF up to 14.4 ps
+# worse than timing on the slice views on the registers that the slices'
+# outputs load (the merge entries and the path-table request queues), and at
+# most 2.5 ps worse on every other register (release 1.2, trial 1's routed
+# top). Those registers keep 15 ps in the ECO's hold repair, the rest 3 ps.
+set eco_hold_margin 3
+set eco_block_fed_hold_margin 15
 # Flat timing counts the port budgets from the register nearest the mean
-# arrival of all registers, the slices' included, which typically stands
-# about 10 ps after the top's own reference. Hold buffers may spend setup only
-# down to that offset plus the ECO's own margin.
-set eco_hold_setup_margin 20
+# arrival of all registers, the slices' included. With the top's tree
+# balanced to the slices, that reference stood 4.1 ps after the top's own at
+# SS, and setup on the top's registers read at most 4.1 ps worse flat than on
+# the slice views (release 1.2, trial 1's routed top). Hold buffers may spend
+# setup only down to that offset plus the ECO's 10 ps routing allowance.
+set eco_hold_setup_margin 15
 # Setup repair keeps at least the hold buffers' setup margin, because their
 # new nets carry no parasitics in the round that inserts them and only the
-# next round mends the setup that they cost. The margin is larger still since
-# the flat reference's offset can reach 18 ps.
-set eco_setup_margin 30
+# next round mends the setup that they cost.
+set eco_setup_margin 15
 # The first of the top's two ECO rounds may split slow leaf drivers that are
 # at their largest size, since the second round reads the split nets
 # extracted. Sizing alone leaves such a driver's clock pins near the slew
