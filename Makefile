@@ -237,8 +237,9 @@ include signoff.mk
 # Whole sign-off: both levels to GDS, the hand-off views, the signoff command
 # on each level, then the own checks. The views come before the signoff
 # command, which compares the committed ones with them. Every part runs even
-# when an earlier one fails, and the target fails if any did. SIGNOFF OPEN
-# (every miss on the pending list) exits 0.
+# when an earlier one fails, but the views, which would only build a failed
+# stage again, and the target fails if any did. SIGNOFF OPEN (every miss on
+# the pending list) exits 0.
 SIGNOFF_LOGS := build/signoff/logs
 
 .PHONY: signoff
@@ -246,8 +247,12 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
 	$(MAKE) --no-print-directory gds rtx_slice-views || failed=1; \
-	$(MAKE) --no-print-directory handoff > $(SIGNOFF_LOGS)/handoff.log 2>&1 || failed=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/handoff.log; \
+	if [ $$failed = 0 ]; then \
+		$(MAKE) --no-print-directory handoff > $(SIGNOFF_LOGS)/handoff.log 2>&1 || failed=1; \
+		tail -n 1 $(SIGNOFF_LOGS)/handoff.log; \
+	else \
+		echo "handoff: not run, since the layouts did not build (the views would build the failed stage again)"; \
+	fi; \
 	for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml > $(SIGNOFF_LOGS)/$$level.log 2>&1 || failed=1; \
 		tail -n 1 $(SIGNOFF_LOGS)/$$level.log; \

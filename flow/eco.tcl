@@ -297,7 +297,11 @@ proc route_round {round reports} {
 
 # Where the same markers come back after the named nets were routed again
 # (108 markers in the second and third rounds of slice route 4), every signal
-# net loses its wires and is routed once more on the kept guides.
+# net loses its wires and is routed once more, on guides from a new global
+# route. On the kept guides, release 1.2's first release run of the slice
+# left the same 151 markers after routing every net again as after its
+# second round, which had routed a scan-enable net that the first round
+# cleared for a pin without access point (DRT-1231).
 proc route_all {reports} {
   set block [ord::get_db_block]
   set cleared 0
@@ -306,7 +310,8 @@ proc route_all {reports} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  puts "eco: every signal net cleared ($cleared) and routed again"
+  puts "eco: every signal net cleared ($cleared) and routed again on a new global route"
+  global_route -congestion_iterations 50
   set drc $reports/eco_drc_all.rpt
   tee -file $reports/eco_route_all.log [list detailed_route -output_drc $drc -verbose 1]
   set handle [open $drc]
