@@ -329,6 +329,16 @@ Flat timing reports the register that it counts the port budgets from and
 the top's own reference register. The two should stand within 5 ps of each
 other at SS.
 
+The top's ECO repairs hold with a margin that follows what flat timing
+reads worse than the top's timing on the slice views. On the registers
+that the slices' outputs load (the merge entries, the path-table request
+queues and the merge counters) flat timing read hold at FF up to 14.4 ps
+worse in release 1.2's first trial, since their launching registers and
+clock-to-output are the slices' own; those registers keep 15 ps. Every
+other register read at most 2.5 ps worse and keeps 3 ps. Setup keeps
+15 ps, the flat reference's 4.1 ps offset and 10 ps for the ECO's own
+reroutes.
+
 Slice units
 -----------
 

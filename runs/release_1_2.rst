@@ -247,3 +247,64 @@ gates that drive them, and ended with every tree pin within 65 ps and the
 registers within -18.4 and +19.3 ps of the mean. Its hold repair left
 2,590 buffers against trial 2's 2,132, and its setup at -0.3 ps with the
 stage's 10 ps margin. This change has not been routed yet.
+
+The top ECO's margins, measured
+-------------------------------
+
+The top's ECO kept 15 ps of hold margin (18 in its repair, with 3 ps for
+its own reroutes) and 30 ps of setup margin on every endpoint, to cover
+what flat timing reads worse than the top's timing on the slice views.
+``scripts/flat_vs_views.tcl`` reads the top's registers once flat and once
+on the views, on trial 1's routed top before its ECO (``route.odb`` and
+``route.spef``) with trial 1's final slice, and ``scripts/flat_vs_views.py``
+compares them register by register:
+
+.. csv-table:: Hold at FF, flat against the slice views, trial 1's routed top (8,573 registers)
+   :header: "registers", "worse flat by over 2 ps", "worst (ps)"
+
+   "merge entries (``u_tx_merge.merge[].entry``)", "1,584 of 3,168", -14.4
+   "path-table request queues", "144 of 344", -12.7
+   "merge counters and write pointers", "5 of 48", -12.2
+   "feedback, descriptor steering and sample registers (input ports)", "194", -2.5
+   "every other register", "0 of 3,361", 0.0
+
+Only the registers that the slices' outputs load read much worse flat:
+their launching registers are inside the slices, and the views' clock to
+output is not the flat one. At SS the flat reference register (the one
+that the port budgets count from) stood 4.1 ps after the top's own
+(639.3 against 635.2 ps on ``core_clk``), and setup on the top's registers
+read at most 4.1 ps worse flat (``tx_sent``, ``tx_out_data``). On
+``ring_clk`` the flat reference stood 14.4 ps after the top's (368.4
+against 354.0 ps): the slices' ring registers are clocked 5 to 16 ps after
+the top's own on the routed layout, though the tree stage balanced them.
+
+Commit c667737 therefore sets the ECO's margins from these figures: the
+1,797 registers that a slice output reaches through logic (found on the
+database's nets) keep 15 ps of hold margin, given as extra hold uncertainty
+on their clock pins for the repair alone, and every other register keeps
+3 ps; the setup margins become 15 ps (the 4.1 ps offset and the ECO's 10 ps
+routing allowance) instead of 30 and 20. Run on trial 1's routed top, the
+first ECO round then found 1,110 hold endpoints under their margin and
+routed clean in one round, adding 1,111 hold buffers against the 1,827
+cells of trial 1's own first round. 1,068 of them went onto scan hops,
+whose hold read worse on the extracted routes than at global route, where
+trial 1 still estimated clock wires at M5's resistance.
+
+A third attempt at the slice's hold buffers
+-------------------------------------------
+
+The largest class left in the slice is the input registers' port budget
+(1,409 of trial 2's buffers). A register that an input port loads meets
+hold against a minimum input delay of 0 counted from the mean arrival, so
+each picosecond that its clock comes earlier is a picosecond of hold that
+no buffer gives. The attempt moved each such register up one tree level,
+to the net that feeds its leaf buffer, where its setup slack, the hold
+slack of the paths that it launches and the port-register window each
+kept the gain plus 10 ps to spare. Run at the tree stage on the release
+run's placed slice, it moved none of the 645 registers of ``core_clk``:
+641 were held by the hold slack of the paths that they launch. On the
+release run's slice after the tree stage, of those registers' worst
+launched paths at FF 245 are functional paths with under 20 ps of hold
+slack and 310 scan hops with under 20 ps, so clocking them earlier would
+cost about as many buffers on the paths they launch as it saves on the
+paths they capture. The change was not kept.
