@@ -297,35 +297,33 @@ proc route_round {round reports} {
 
 # Where the same markers come back after the named nets were routed again
 # (108 markers in the second and third rounds of slice route 4), every signal
-# net loses its wires and is routed once more, on guides from a new global
-# route. On the kept guides, release 1.2's first release run of the slice
-# left the same 151 markers after routing every net again as after its
-# second round, which had routed a scan-enable net that the first round
-# cleared for a pin without access point (DRT-1231).
-proc route_all {reports} {
-  set block [ord::get_db_block]
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+# net is routed again on a new global route, from the repaired database as it
+# stood before the rounds and in a session of its own
+# (flow/eco_route_all.tcl), which then finishes the stage. In release 1.2's
+# first release run of the slice, routing every net again in this session
+# left the same 151 markers as its second round, on the kept guides and on
+# new ones alike, where the new session ended with none.
+proc route_all {reports repaired} {
+  set log $reports/eco_route_all.log
+  puts "eco: routing every net again in a session of its own, log $log"
+  if {[catch {exec env ECO_REPAIRED=$repaired REPORTS=$reports \
+      openroad -no_init -exit flow/eco_route_all.tcl > $log 2>@1} message]} {
+    error "eco: the full route failed ($message), see $log"
   }
-  puts "eco: every signal net cleared ($cleared) and routed again on a new global route"
-  global_route -congestion_iterations 50
-  set drc $reports/eco_drc_all.rpt
-  tee -file $reports/eco_route_all.log [list detailed_route -output_drc $drc -verbose 1]
-  set handle [open $drc]
-  set markers [regexp -all -line {violation type:} [read $handle]]
+  set handle [open $log]
+  set text [read $handle]
   close $handle
-  if {$markers > 0} {
-    error "eco: $markers markers left after routing every net again, see $drc"
+  if {![regexp -line {^eco: routed clean on a new global route$} $text]} {
+    error "eco: the full route ended without its verdict, see $log"
   }
-  file copy -force $drc $reports/eco_drc.rpt
+  puts "eco: routed clean on a new global route, written to $::env(STAGE_OUTPUT)"
 }
 
 if {$changed == 0} {
   puts "eco: nothing to route"
 } else {
+  set repaired [file rootname $::env(STAGE_OUTPUT)]_repaired.odb
+  write_db $repaired
   set rounds 2
   for {set round 1} {$round <= $rounds} {incr round} {
     lassign [route_round $round $reports] named cleared
@@ -335,7 +333,8 @@ if {$changed == 0} {
     }
   }
   if {$round > $rounds} {
-    route_all $reports
+    route_all $reports $repaired
+    exit
   } else {
     file copy -force $reports/eco_drc_$round.rpt $reports/eco_drc.rpt
     puts "eco: routed clean in $round rounds"
