@@ -181,10 +181,11 @@ build/%/eco2.odb: build/%/eco2.stamp
 # such a buffer read -4.6 ps of hold at sign-off (route 7); the second round,
 # on the extracted first, added 4 hold buffers and read +5.3. (In top trial E
 # a second round had left 306 ps of clock slew, from the clock-driver splits
-# that the ECO no longer makes.) The slice takes one round, now that global
-# route keeps more hold margin and the ECO less: at 623 new cells, 111 router
-# markers had stayed even when every net was routed again (release run).
-fill_input_rtx_slice := build/rtx_slice/eco.odb
+# that the ECO no longer makes.) The slice takes two rounds as well: when the
+# first ends by routing every net again, the new routes move its timing, and
+# in release 1.2's trial 3 one broadcast net took a 107 ps detour there and
+# left setup at -25.8 ps, which only a round on the extracted result sees.
+fill_input_rtx_slice := build/rtx_slice/eco2.odb
 fill_input_kindia_rtx := build/kindia_rtx/eco2.odb
 
 .SECONDEXPANSION:
