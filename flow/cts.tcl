@@ -80,7 +80,11 @@ foreach {pin root} $sram_clocks {
   }
   set macro [$pin getInst]
   set name [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$name]
+  # The smallest clock buffer, since it drives one clock pin beside it. Two
+  # count SRAMs' buffers of the leaf's size (BUFx16f) stacked beside their
+  # chain's last BUFx16f at the slice's top edge read 0.606% of IR drop at
+  # sign-off against the slice's 0.5% (release 1.2, trial 3).
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_sram_$name]
   set net [odb::dbNet_create $block clknet_sram_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -88,7 +92,7 @@ foreach {pin root} $sram_clocks {
   $pin connect $net
   set box [$macro getBBox]
   if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-    set buffer_x [expr {[$box xMin] - [[$best getMaster] getWidth]}]
+    set buffer_x [expr {[$box xMin] - [[$buffer getMaster] getWidth]}]
   } else {
     set buffer_x [$box xMax]
   }
