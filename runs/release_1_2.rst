@@ -308,3 +308,97 @@ launched paths at FF 245 are functional paths with under 20 ps of hold
 slack and 310 scan hops with under 20 ps, so clocking them earlier would
 cost about as many buffers on the paths they launch as it saves on the
 paths they capture. The change was not kept.
+
+The first release run
+---------------------
+
+``make NUM_THREADS=8 signoff`` of commit c667737 in a clean clone with an
+empty build folder, started early in the session. The slice reached its
+ECO: the tree stage left 2,590 hold buffers (from the database), every tree
+pin within 65 ps on the placement estimate, setup -0.3 ps and hold +4.7 ps
+against the stage's margins; global route had no overflow; the detailed
+route ended with 0 markers. On the extracted routes before the ECO the
+slowest tree pin read 63.6 ps at SS (trial 2: 88.3 ps), so estimating
+clock wires at M3's resistance closed the last slow net, and setup read
++5.9 ps and hold -0.9 ps.
+
+The ECO then added 32 cells (28 hold buffers and 4 slew buffers) and
+stopped in routing::
+
+    eco: round 1 stopped on DRT-1231 at 1 pins
+    eco: round 2 left 151 markers on 101 nets
+    eco: every signal net cleared (38854) and routed again
+    Error: eco.tcl, 338 eco: 151 markers left after routing every net again
+
+Round 1 found no access point on the SE pin of an untouched scan flop
+(``u_core.u_ops.slot_score[2][60]``), whose neighbours were all from
+before the ECO, and cleared the wires of its scan-enable net, which round 2
+then routed with 151 markers across the die. Routing every net again on
+the kept guides left the same 151. On the same repaired database, cleared
+of every wire, a new global route and a full detailed route ended with 0
+markers in 18 minutes, so commit af8de3b makes that the ECO's last resort.
+The same commit stops ``make signoff`` from building the views after a
+failed layout: in this run ``make handoff`` had started the failed ECO
+again.
+
+The run stopped there, so it is not the release run. Its build folder,
+whose stages up to the slice's detailed route depend on nothing that the
+fix changed, was resumed on commit db3fb78 as trial 3.
+
+Trial 3
+-------
+
+The first release run's build folder, resumed in its clone on commit
+db3fb78 and then dd0cf81, ``make NUM_THREADS=8 signoff``. Every stage up to
+the slice's detailed route was kept, since none of its inputs changed. It
+is not a release run: its build folder was not empty.
+
+The slice's ECO (commit dd0cf81) met the same DRT-1231 and the same 151
+markers in its two rounds, and then routed every net of the repaired
+database again in a session of its own: 0 markers (the ECO stage took 2,211
+s). The new routes gave one broadcast net a detour (``place4273`` to
+``place4272``: 107.2 ps of wire, 321.6 ps of slew), and the final report
+read setup -25.8 ps and hold +3.9 ps. ``signoff run`` on this slice alone
+(own ``--out``)::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 11 pins over; worst _33215_/B 0.3425 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.025759 ns (at least 0), u_core.direct_psn[0]$_DFF_P_/QN to stat_nack_dropped[15]$_SDFFE_PP0P_/D
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 0.60586 % (at most 0.5), 4.24 mV at clkbuf_slew_5 (105.786, 131.49)
+    FAIL  record       25 of 26 items passed
+            fail setup_slack_ns: -0.025759, recorded as 0.00692 (within 0.025)
+    SIGNOFF FAIL rtx_slice (not signed off): 25 passed; failed: ir, slack, electrical, record
+
+The other 25 checks passed, among them clocks, drc, lvs, routing, gatesim,
+equiv and mutants (survivors 6, 23, 97, 101, as before). Two fixes follow:
+
+- Setup and slew: a second ECO round on the extracted result. Run alone on
+  this slice's ECO output, it inserted one slew buffer on the detoured net
+  and 10 hold buffers, resized 2 cells, routed clean in one round and read
+  setup +17.4 ps and hold +5.1 ps on its own extraction. The slice takes
+  two rounds again (commit fccdb7e).
+- IR drop: the worst node is at the slice's top edge, where the chain to
+  the two count SRAMs of bank 1 ends in a BUFx16f (``clkbuf_slew_5``) with
+  each SRAM's own buffer, also a BUFx16f for one clock pin, stacked beside
+  it. Release 1.1 read 0.405% on this rail. The SRAMs' own buffers are now
+  the smallest clock buffer, BUFx8 (commit 8496637).
+
+.. csv-table:: Slice, release 1.1 against release 1.2's trials
+   :header: "", "release 1.1", "trial 2", "trial 3"
+
+   "hold buffers, final (database)", "4,902", "2,860", "3,140"
+   "hold buffers after the tree stage", "3,963", "2,132", "2,590"
+   "placed cells", "40,336", "38,333", "38,652"
+   "slowest tree pin at SS, own check on the final layout (ps)", 164.4, 88.3, "not run"
+   "slowest tree pin at SS before the ECO, flow's report (ps)", "", "", 63.6
+   "setup at SS, flow's final report (ps)", +7.1, +1.4, -25.8
+   "hold at FF, flow's final report (ps)", +4.8, +5.1, +3.9
+
+Trial 3's hold buffers by path class (``scripts/cell_breakdown.tcl``): input
+port to register 1,387, scan hops 707, register to SRAM input and register
+422 and 219, register to register 359. The tree stage's 2,590, against
+trial 2's 2,132, follow from the clock-wire estimate at M3's resistance:
+the stage now reads the leaf wires' delay nearer what routing gives, and
+repairs hold against it.

@@ -603,3 +603,25 @@ unless the row says global route.
      - not run
      - 5,386 um2 of cells, 38,333 cells, 2,860 hold buffers
      - release_1_2.rst
+   * - release 1.2 first release run
+     - c667737, clean clone, empty build folder
+     - rtx_slice
+     - stopped in the ECO's route: DRT-1231 in round 1, 151 markers in round 2 and after routing every net again; nothing signed off
+     - +5.9 before the ECO (flow)
+     - 0
+     - -0.9 before the ECO (flow)
+     - 0 (global route)
+     - not run
+     - 2,590 hold buffers after the tree stage
+     - release_1_2.rst
+   * - release 1.2 trial 3
+     - db3fb78 then dd0cf81, the first release run's build folder resumed
+     - rtx_slice
+     - GDS and views; ECO routed every net again in a session of its own (0 markers); signoff FAIL on slack, electrical, ir (0.606% VDD against 0.5%), record (25 passed)
+     - -25.8 (signoff)
+     - 0
+     - +3.9 at FF (flow's final report)
+     - 0 (global route)
+     - pass (signoff drc)
+     - 5,419 um2 of cells, 38,652 cells, 3,140 hold buffers
+     - release_1_2.rst

@@ -106,30 +106,39 @@ plan at 1,024.
   near the five-minute limit for `make model` to run it.
 - Release 1.2 is in progress on main (`runs/release_1_2.rst`) and is not
   released: the figures above are release 1.1's, built by its own commit.
-  Main's constraints now limit clock-path slew to 85 ps at every tree pin
+  Main's constraints limit clock-path slew to 85 ps at every tree pin
   (specification, section Clock trees), which release 1.1's layouts do not
-  meet (164.4 ps in the slice, `runs/clock_measure.rst`). Main's flow has
-  not yet closed both levels under that limit: the slice's second trial
-  still read 88.3 ps at SS on one net whose wire the tree stage estimated
-  at M5's resistance (the flow now estimates clock wires at M3's, not yet
-  routed), and the top's first trial stopped in its ECO's detailed route
-  (DRT-0206), which the ECO now handles but has not yet run through. `make signoff` on main is therefore not expected to pass, and
-  the release run of release 1.2 has not been made.
-- Hold buffers: 6,713 at the top and 4,902 in each slice in release 1.1.
-  `runs/clock_measure.rst` traces them to port budgets, far tree branches
-  and repair margins; release 1.2 aims at half of each. Its trials cut the
-  slice to 2,860 (aim 2,450) and left the top where it was (4,110 after
-  global route against 4,453). The slice's port registers (1,850 buffers: a
-  minimum input delay of 0 counted from the mean arrival, with no common
-  clock path) and the top's hold margins, which apply to every endpoint
-  though flat timing reads only the crossings worse, are what remain.
+  meet (164.4 ps in the slice, `runs/clock_measure.rst`). The first release
+  run (commit c667737) stopped in the slice's ECO route (DRT-1231, then 151
+  router markers). Trial 3 resumed its build folder on the ECO's fixes: the
+  slice routed with its slowest tree pin at 63.6 ps before the ECO, and
+  sign-off of that slice failed on setup (-25.8 ps) and data slew from one
+  net that the ECO's full reroute detoured, and on IR drop (0.606% on VDD
+  against 0.5%) at two count-SRAM clock buffers stacked at its top edge. The
+  slice now takes a second ECO round (tested alone: setup +17.4 ps, hold
+  +5.1 ps) and gives each SRAM the smallest clock buffer (not yet run
+  through sign-off). `make signoff` on main is therefore not expected to
+  pass yet, and the release run of release 1.2 has not been made.
+- Hold buffers: 6,713 at the top and 4,902 in each slice in release 1.1;
+  release 1.2 aims at half of each (2,450 and 3,350). The slice reads 3,140
+  in trial 3 (2,860 in trial 2, before clock wires were estimated at M3's
+  resistance). Three attempts at the slice are recorded: balanced trees and
+  SRAM branches (trial 1), routed-stage changes (trial 2), and input
+  registers clocked early, which moved none of 645 registers because the
+  paths that they launch lack the hold slack to pay for it. What remains is
+  the input ports' budget (1,387 buffers: a minimum input delay of 0 counted
+  from the mean arrival, with no common clock path) and scan hops (707).
+  The top's ECO now keeps its 15 ps hold margin only on the 1,797 registers
+  that the slices' outputs load, where flat timing reads hold up to 14.4 ps
+  worse than the slice views, and 3 ps elsewhere (at most 2.5 ps worse);
+  on trial 1's routed top its first round then added 1,111 buffers instead
+  of about 1,800. The top's tree-stage margin (15 ps) is unchanged.
 - Flat timing counts the port budgets from a register near the mean of
-  every register, the slices' included, which stood 20.6 ps after the
-  top's own in release 1.1 (`runs/clock_measure.rst`). The top's ECO keeps
-  30 ps of setup for that. In release 1.2's first trial the routed slices'
-  registers stood 3.9 ps after the top's on average by their views (14.4
-  in release 1.1); flat timing was not reached, and the ECO's margins
-  still await a measured offset.
+  every register, the slices' included. On trial 1's routed top (top tree
+  balanced to the slices) that reference stood 4.1 ps after the top's own
+  on `core_clk` at SS (20.6 ps in release 1.1), and 14.4 ps on `ring_clk`,
+  whose slices' registers routing moved 5 to 16 ps later than the top's.
+  The ECO's setup margin is now 15 ps (was 30).
 - Surviving mutants: slice 6, 97 (and 23, 101, proved equivalent), top 10,
   13 and 17, each with its reason in `runs/release_1_0.rst`. On 1.1's RTL
   the locked bench also misses top mutants 6 and 97, which
