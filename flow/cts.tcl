@@ -395,6 +395,57 @@ proc block_offset {clock} {
   set theirs [expr {[block_pin_arrival $clock] + [dict get $block_latency $clock] - $clock_branch_routed_gain}]
   return [expr {[mean_register_arrival $clock] - $theirs}]
 }
+# Whole delay buffers first, on whichever side is early, since the group
+# shifts and slew repair after the first balance can move our registers by
+# more than a buffer's size can take back: with clock wires estimated at
+# M3's resistance they moved them 57.8 ps later (release 1.2, trial 3), and
+# sizing took back only 21 ps of it. A new buffer goes between the port's
+# net and the blocks' branch, or between that net and our tree.
+proc rebalance_blocks {clock} {
+  global block delay_master clock_delay_step
+  set root [[$block findBTerm $clock] getNet]
+  set start [$block findInst clkbuf_blocks_$clock]
+  while {[[[$start findITerm A] getNet] getName] ne [$root getName]} {
+    set driver [[[[$start findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match clkbuf_delay_${clock}_* [$driver getName]]} {
+      error "cts: [$start getName] is not on $clock's port net"
+    }
+    set start $driver
+  }
+  set index 0
+  while {[$block findInst clkbuf_delay_${clock}_$index] ne "NULL"} {
+    incr index
+  }
+  set added 0
+  while {$added < 8} {
+    estimate_parasitics -placement
+    set offset [block_offset $clock]
+    if {abs($offset) < $clock_delay_step / 2} break
+    lassign [$start getLocation] x y
+    set net [add_clock_buffer $delay_master clkbuf_delay_${clock}_$index $root $x $y]
+    set buffer [$block findInst clkbuf_delay_${clock}_$index]
+    if {$offset > 0} {
+      [$start findITerm A] disconnect
+      [$start findITerm A] connect $net
+      set start $buffer
+    } else {
+      foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $start || [$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    incr index
+    incr added
+  }
+  puts [format "cts: %s %d delay buffers at the end of the stage, our registers %+.1f ps from the blocks'" \
+    $clock $added [block_offset $clock]]
+}
+foreach clock $block_clock_pins {
+  if {[llength $block_clocks] == 0} break
+  rebalance_blocks $clock
+}
+detailed_placement
 set trim_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 foreach clock $block_clock_pins {
   if {[llength $block_clocks] == 0} break
