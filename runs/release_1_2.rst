@@ -402,3 +402,35 @@ port to register 1,387, scan hops 707, register to SRAM input and register
 trial 2's 2,132, follow from the clock-wire estimate at M3's resistance:
 the stage now reads the leaf wires' delay nearer what routing gives, and
 repairs hold against it.
+
+Trial 3 of the top
+~~~~~~~~~~~~~~~~~~
+
+The top's stages ran on trial 3's slice views (those of the slice that
+failed setup; its views' arcs differ from a repaired slice's by a few
+picoseconds at most). Its tree stage was the first at the top with clock
+wires estimated at M3's resistance, and it did not hold:
+
+- The first balance put the top's ``core_clk`` registers at 660.2 ps
+  against the slices' 658.2, but the group shifts and slew repair that
+  follow (483 groups, 188 still beyond 30 ps after a round) moved the top's
+  registers 57.8 ps later, and the size trim at the end took back only
+  21 ps: the stage ended with the top's registers 36.8 ps after the
+  slices'.
+- The tree stage's slew repair left 29 tree pins over its 65 ps target,
+  the worst a group-shift buffer at 187.2 ps.
+- Hold buffers: 5,228 after the tree stage and 5,506 after global route
+  (trial 2's top, on the M5 estimate: 3,879 and 4,174; release 1.1: 3,768
+  and 4,453). With the top's registers clocked 37 ps after the slices',
+  every path from a slice into the top needs that much more hold.
+
+The top was stopped in detailed route, since with that offset its layout
+could no longer show the balanced trees that the release aims at. Commit 15fa1fe balances the two sides
+again with whole delay buffers at the end of the stage, before the size
+trim. On trial 3's placed top it added three delay buffers on the slices'
+branch (+7.2 ps) and ended at -0.7 ps after the trim (``ring_clk``
+-0.5 ps). The same run still ended its slew repair with 35 tree pins over
+65 ps (worst 195.6 ps at ``clkbuf_4_6_0__14642_/A``), and its hold repair
+started from -113.7 ps at ``u_fb_steer.entry1[83]`` (a scan input). The
+top's tree under the M3 estimate is therefore still open: its slew repair
+and group shifts have to converge before the top is routed again.

@@ -625,3 +625,14 @@ unless the row says global route.
      - pass (signoff drc)
      - 5,419 um2 of cells, 38,652 cells, 3,140 hold buffers
      - release_1_2.rst
+   * - release 1.2 trial 3
+     - db3fb78 then dd0cf81, the first release run's build folder resumed
+     - kindia_rtx
+     - stopped in detailed route: the tree stage left the top's registers 36.8 ps after the slices' and 29 tree pins over 65 ps
+     - +13.9 after global route (flow)
+     - 0
+     - +12.0 after global route (flow)
+     - 0
+     - not run
+     - 25,294 placed cells, 5,506 hold buffers after global route
+     - release_1_2.rst

@@ -117,8 +117,14 @@ plan at 1,024.
   against 0.5%) at two count-SRAM clock buffers stacked at its top edge. The
   slice now takes a second ECO round (tested alone: setup +17.4 ps, hold
   +5.1 ps) and gives each SRAM the smallest clock buffer (not yet run
-  through sign-off). `make signoff` on main is therefore not expected to
-  pass yet, and the release run of release 1.2 has not been made.
+  through sign-off). The top's tree stage, first run under the M3
+  estimate in trial 3, ended with the top's registers 36.8 ps after the
+  slices' (now balanced again at the end of the stage: -0.7 ps on trial
+  3's placement), with 35 tree pins over its 65 ps target (worst 195.6
+  ps), and with 5,506 hold buffers after global route; the top's tree has
+  to converge under that estimate before the top is routed again. `make
+  signoff` on main is therefore not expected to pass yet, and the release
+  run of release 1.2 has not been made.
 - Hold buffers: 6,713 at the top and 4,902 in each slice in release 1.1;
   release 1.2 aims at half of each (2,450 and 3,350). The slice reads 3,140
   in trial 3 (2,860 in trial 2, before clock wires were estimated at M3's
