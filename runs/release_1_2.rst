@@ -430,7 +430,14 @@ again with whole delay buffers at the end of the stage, before the size
 trim. On trial 3's placed top it added three delay buffers on the slices'
 branch (+7.2 ps) and ended at -0.7 ps after the trim (``ring_clk``
 -0.5 ps). The same run still ended its slew repair with 35 tree pins over
-65 ps (worst 195.6 ps at ``clkbuf_4_6_0__14642_/A``), and its hold repair
-started from -113.7 ps at ``u_fb_steer.entry1[83]`` (a scan input). The
-top's tree under the M3 estimate is therefore still open: its slew repair
-and group shifts have to converge before the top is routed again.
+65 ps (worst 195.6 ps at ``clkbuf_4_6_0__14642_/A``), with 2,310 clock
+buffers (2,188 without the rebalance), and its hold repair, which started
+from -113.7 ps at ``u_fb_steer.entry1[83]`` (a scan input) as it had
+without the rebalance (-114.3), stopped at -39.9 ps after 5,910 hold
+buffers (RSZ-0064), where without the rebalance it had ended at +14.5 ps
+with 5,228. The worst paths left are scan hops between transmit port
+registers clocked 139 ps apart at FF (``tx_out_data[33]`` at 385.1 ps,
+``tx_out_data[38]`` at 524.1 ps), so the port registers' balance and the
+group shifts no longer converge at the top under the M3 estimate. The
+top's tree is therefore still open: its slew repair, group shifts and port
+balance have to converge before the top is routed again.
