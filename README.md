@@ -120,9 +120,11 @@ plan at 1,024.
   through sign-off). The top's tree stage, first run under the M3
   estimate in trial 3, ended with the top's registers 36.8 ps after the
   slices' (now balanced again at the end of the stage: -0.7 ps on trial
-  3's placement), with 35 tree pins over its 65 ps target (worst 195.6
-  ps), and with 5,506 hold buffers after global route; the top's tree has
-  to converge under that estimate before the top is routed again. `make
+  3's placement, though the stage's hold repair then stopped at -39.9 ps
+  on transmit port registers clocked 139 ps apart), with 35 tree pins over
+  its 65 ps target (worst 195.6 ps), and with 5,506 hold buffers after
+  global route; the top's tree has to converge under that estimate before
+  the top is routed again. `make
   signoff` on main is therefore not expected to pass yet, and the release
   run of release 1.2 has not been made.
 - Hold buffers: 6,713 at the top and 4,902 in each slice in release 1.1;
