@@ -441,3 +441,15 @@ registers clocked 139 ps apart at FF (``tx_out_data[33]`` at 385.1 ps,
 group shifts no longer converge at the top under the M3 estimate. The
 top's tree is therefore still open: its slew repair, group shifts and port
 balance have to converge before the top is routed again.
+
+Trial 4 of the slice
+~~~~~~~~~~~~~~~~~~~~
+
+Trial 3's placed slice, from the tree stage on, on commit 8496637 (the
+SRAMs' own clock buffers at BUFx8, two ECO rounds), ``make
+NUM_THREADS=8 rtx_slice-gds rtx_slice-views`` in a clone of its own. Both
+ECO rounds routed clean in one round (47 cells, then none), and the final
+report read setup -1.6 ps at SS, hold +5.1 ps at FF, 38,597 placed cells
+and 3,071 hold buffers (``scripts/cell_breakdown.tcl``), so setup is 1.6 ps
+short in the flow's own reading. Its ``signoff run`` had not finished when
+this record was written, so its IR drop is not known.

@@ -636,3 +636,14 @@ unless the row says global route.
      - not run
      - 25,294 placed cells, 5,506 hold buffers after global route
      - release_1_2.rst
+   * - release 1.2 trial 4
+     - 8496637, trial 3's placed slice from the tree stage on
+     - rtx_slice
+     - GDS and views; both ECO rounds routed clean; signoff not finished at this record
+     - -1.6 (flow's final report)
+     - -1.6
+     - +5.1 at FF (flow's final report)
+     - 0 (global route)
+     - not run
+     - 5,418 um2 of cells, 38,597 cells, 3,071 hold buffers
+     - release_1_2.rst
