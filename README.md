@@ -116,8 +116,9 @@ plan at 1,024.
   net that the ECO's full reroute detoured, and on IR drop (0.606% on VDD
   against 0.5%) at two count-SRAM clock buffers stacked at its top edge. The
   slice now takes a second ECO round (tested alone: setup +17.4 ps, hold
-  +5.1 ps) and gives each SRAM the smallest clock buffer (not yet run
-  through sign-off). The top's tree stage, first run under the M3
+  +5.1 ps) and gives each SRAM the smallest clock buffer; trial 4 with both
+  routed clean and read setup -1.6 ps and hold +5.1 ps in the flow's final
+  report (3,071 hold buffers), and its sign-off had not finished. The top's tree stage, first run under the M3
   estimate in trial 3, ended with the top's registers 36.8 ps after the
   slices' (now balanced again at the end of the stage: -0.7 ps on trial
   3's placement, though the stage's hold repair then stopped at -39.9 ps
