@@ -451,5 +451,14 @@ NUM_THREADS=8 rtx_slice-gds rtx_slice-views`` in a clone of its own. Both
 ECO rounds routed clean in one round (47 cells, then none), and the final
 report read setup -1.6 ps at SS, hold +5.1 ps at FF, 38,597 placed cells
 and 3,071 hold buffers (``scripts/cell_breakdown.tcl``), so setup is 1.6 ps
-short in the flow's own reading. Its ``signoff run`` had not finished when
-this record was written, so its IR drop is not known.
+short in the flow's own reading. ``signoff run`` on this slice alone (own
+``--out``) passed 28 checks, among them ir, electrical, clocks, drc, lvs,
+routing and record, and failed one::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.0033 ns (at least 0), desc_valid to root_enable_q$_DFF_P_/D; 1 of 11549 endpoints miss
+    SIGNOFF FAIL rtx_slice (not signed off): 28 passed; failed: slack
+
+So the BUFx8 SRAM clock buffers cleared the IR drop and the second ECO
+round the data slew; one input-port path is 3.3 ps short of setup. The IR
+figure itself was not read before this record.

@@ -639,11 +639,11 @@ unless the row says global route.
    * - release 1.2 trial 4
      - 8496637, trial 3's placed slice from the tree stage on
      - rtx_slice
-     - GDS and views; both ECO rounds routed clean; signoff not finished at this record
-     - -1.6 (flow's final report)
-     - -1.6
+     - GDS and views; both ECO rounds routed clean; signoff FAIL on slack alone (28 passed, ir among them)
+     - -3.3 (signoff)
+     - -3.3
      - +5.1 at FF (flow's final report)
      - 0 (global route)
-     - not run
+     - pass (signoff drc)
      - 5,418 um2 of cells, 38,597 cells, 3,071 hold buffers
      - release_1_2.rst

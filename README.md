@@ -117,8 +117,9 @@ plan at 1,024.
   against 0.5%) at two count-SRAM clock buffers stacked at its top edge. The
   slice now takes a second ECO round (tested alone: setup +17.4 ps, hold
   +5.1 ps) and gives each SRAM the smallest clock buffer; trial 4 with both
-  routed clean and read setup -1.6 ps and hold +5.1 ps in the flow's final
-  report (3,071 hold buffers), and its sign-off had not finished. The top's tree stage, first run under the M3
+  routed clean, and `signoff run` on that slice passed 28 checks (IR drop
+  and data slew among them) and failed only slack: setup -3.3 ps on one
+  input-port path (`desc_valid` to `root_enable_q`); 3,071 hold buffers. The top's tree stage, first run under the M3
   estimate in trial 3, ended with the top's registers 36.8 ps after the
   slices' (now balanced again at the end of the stage: -0.7 ps on trial
   3's placement, though the stage's hold repair then stopped at -39.9 ps
