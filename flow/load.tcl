@@ -52,9 +52,11 @@ if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $sdc_log message]} {
   error "constraints: $message"
 }
 
-# Wire parasitics. Clock nets are estimated at M3's resistance: global route
-# gives them M4 and above, but the routed clock nets run about two thirds of
-# their wire on M2 and M3, and their wire delay reads 1.9 times the M5
-# estimate once extracted.
+# Wire parasitics. Each level names the layer whose resistance and
+# capacitance estimate its clock wires (clock_wire_layer, with its reason in
+# the level's settings).
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M3
+if {![info exists clock_wire_layer]} {
+  error "settings: clock_wire_layer is not set for $level"
+}
+set_wire_rc -clock -layer $clock_wire_layer

@@ -57,6 +57,13 @@ set scan_buffer BUFx2_ASAP7_75t_L
 set scan_stripe 4.0
 
 # Clock tree
+# Clock wires are estimated at M5's resistance. Under the M3 estimate the
+# top's tree stage does not converge: its group balancing shifts the same
+# leaf clusters back and forth by 30 to 90 ps, slew repair leaves tree pins
+# up to 196 ps, and hold repair stops on port registers clocked 139 ps apart.
+# Routed tree pins read up to a third slower than the M5 estimate, which the
+# 65 ps tree target and the ECO's splits of slow drivers cover.
+set clock_wire_layer M5
 set sram_clock_pin clk
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

@@ -46,6 +46,10 @@ set scan_buffer BUFx2_ASAP7_75t_L
 set scan_stripe 4.0
 
 # Clock tree
+# Clock wires are estimated at M3's resistance: the slice's routed clock nets
+# run about half their wire on M2 and M3, and their wire delay reads 1.9
+# times the M5 estimate once extracted.
+set clock_wire_layer M3
 set sram_clock_pin clk
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
