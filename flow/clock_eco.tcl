@@ -653,7 +653,10 @@ proc shift_clock_group {inst names pins mean target} {
     # Late: a buffer of its own beside the driver of a net further up this
     # chain, where that saves at least two buffers. Hung straight on that
     # net, a dozen gates' pins and wires slowed it by more than they gained
-    # (top trial).
+    # (top trial). A net takes one new group a round, since each round's
+    # gains are read before its loads are added: on release 1.2's top, nine
+    # leaf clusters of one fine gate moved onto that gate's own output in one
+    # round and seven in the next, and that net then read over 1 ns of slew.
     set own [clock_output_arrival $driver]
     set best ""
     set best_error [expr {abs($shift)}]
@@ -668,6 +671,7 @@ proc shift_clock_group {inst names pins mean target} {
       # group, so that no wire is longer than the repeaters' reach
       set count [repeaters_between [clock_output_pin $above] $input]
       set gain [expr {$own - [clock_output_arrival $above] - $count * $::clock_delay_step}]
+      if {[dict exists $::clock_group_taps [$above getName]]} continue
       if {$gain >= 1.5 * $::clock_delay_step && abs($shift + $gain) < $best_error} {
         set best $above
         set best_error [expr {abs($shift + $gain)}]
@@ -676,6 +680,7 @@ proc shift_clock_group {inst names pins mean target} {
     if {$best eq ""} {
       return 0
     }
+    dict set ::clock_group_taps [$best getName] 1
     set output [clock_output_pin $best]
     lassign [$output getAvgXY] found above_x above_y
     lassign [$input getAvgXY] found input_x input_y
@@ -745,6 +750,7 @@ proc balance_clock_groups {clock target} {
   set shifted 0
   foreach groups [list $gates $leaves] {
     for {set round 0} {$round < 6} {incr round} {
+      set ::clock_group_taps [dict create]
       set mean [own_register_mean_arrival $clock]
       set changed 0
       foreach {inst names} $groups {
