@@ -73,16 +73,20 @@ foreach clock [all_clocks] {
 # margin two feedback broadcast nets kept 327 ps against 320 (release run).
 repair_design -slew_margin 20
 
-# Setup is mended by sizing, Vt and pin swaps only. Moves that remove or add
+# Setup is mended by sizing and Vt swaps only. Moves that remove or add
 # buffers or clone gates rebuild nets from the database's global routes, and
-# buffer removal crashed there (in GlobalRouter::getPinGridPositions).
+# buffer removal crashed there (in GlobalRouter::getPinGridPositions). Pin
+# swaps are left out because the swapped nets' extracted parasitics no longer
+# match their pins: on release 1.2's trial 4 of the slice, one swap on
+# desc_valid's path into root_enable_q read +16.3 ps in the repair and -3.3 ps
+# once routed and extracted, where the path stood at +0.7 before it.
 # The routes that the ECO changes moved hold by up to 3 ps more than its own
 # analysis showed (route 2), and setup by 1.5 ps, so both keep a margin, of
 # 10 ps unless a level sets its own.
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 10
 }
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 # Hold buffers may spend setup down to a level's own margin (none unless set)
 if {![info exists eco_hold_setup_margin]} {
   set eco_hold_setup_margin 0
