@@ -310,8 +310,9 @@ The tree stage meets the limit as follows:
   its loads. The slice's estimate takes clock wires at M3's resistance,
   since its routed clock nets read 1.9 times the M5 estimate. The top's
   takes them at M5's, since its tree stage does not converge under the M3
-  estimate (Release 1.2, section Trial 5); its routed tree pins read up to a third
-  slower than estimated, which the 65 ps target and the ECO's splits cover.
+  estimate (Release 1.2, section Trial 5); its routed tree pins read up to
+  a third slower than estimated, which the 65 ps target and the ECO's
+  splits cover.
 - The ECO sizes the drivers of pins over 80 ps on the extracted routes.
 
 Registers are balanced within each level. The fine gates' branches and the

@@ -462,3 +462,51 @@ routing and record, and failed one::
 So the BUFx8 SRAM clock buffers cleared the IR drop and the second ECO
 round the data slew; one input-port path is 3.3 ps short of setup. The IR
 figure itself was not read before this record.
+
+Trial 5
+~~~~~~~
+
+Stage tests on the databases above, each in a scratch folder of its own:
+the top's clock-wire estimate, the group shifts and the ECO's pin swaps.
+
+**Clock wires by layer.** On trial 1's routed top (``route.odb``), the
+clock nets' wire lies 16.6% on M2, 31.2% on M3, 14.4% on M4, 30.5% on M5
+and 7.3% on M6 and M7 (19,243 um on 973 nets); on trial 4's routed slice,
+22.3%, 31.1%, 23.2%, 19.1% and 4.3% (17,846 um on 914 nets). The two
+levels route their clocks alike, so the layer mix alone gives no reason to
+estimate them differently.
+
+**The top's tree stage under the M5 estimate.** Trial 3's placed top
+(``scan.odb``) with trial 4's slice views, ``flow/cts.tcl`` with clock wires
+at M5's resistance. The first balance ended within -27.6 and +33.0 ps of
+the registers' mean, but the second (after the slices' rebalance) hung
+leaf clusters of one fine gate straight onto the gate's output, nine in
+one round and seven in the next, since each round reads its gains before
+its new loads are added; that net then read 1,011.7 ps of slew. Commit
+64275e1 lets a net take one late group a round. With it, the same stage
+ended with every tree pin within 65 ps (worst 63.2 ps at
+``clkbuf_4_8_0__14642_/A``), the registers within -29.5 and +30.8 ps of
+their mean, the port registers within 29.9 ps, and the top's registers
++0.6 ps (``core_clk``) and +0.5 ps (``ring_clk``) from the slices' after
+the end-of-stage rebalance (one delay buffer) and the size trim. Its hold
+repair added 269 buffers and stopped with RSZ-0064 at +4.9 ps, short of
+its 15 ps margin, which the global-route stage's repair continues; setup
+read +6.8 ps. Under the M3 estimate the same stage had ended with 35 tree
+pins over 65 ps and hold at -39.9 ps after 5,910 buffers (above). Commit
+95d08d5 therefore estimates the top's clock wires at M5's resistance and
+keeps M3's in the slice, where the tree stage converges; the top's routed
+tree pins read up to a third slower than the M5 estimate (trial 1), which
+its 65 ps target and the ECO's splits of slow drivers have to cover. The
+same change run on trial 4's placed slice gave 2,470 hold buffers at the
+tree stage, against 2,445.
+
+**The slice's setup miss.** Trial 4's ``eco.odb`` with ``eco.spef`` (the
+second ECO round's input) reads ``desc_valid`` into ``root_enable_q`` at
++0.73 ps at SS; its ``final.odb`` with ``final.spef`` reads -3.30 ps,
+sign-off's figure. The second round had swapped the late input of
+``_56993_`` (OR4x2) from C to A, and its repair read +16.3 ps after the
+swap, but once routed and extracted the cell is 2.4 ps slower through A and
+the reference register 1.45 ps later: the swapped nets' extracted
+parasitics no longer match their pins. The same repair without pin swaps
+sizes ``input4762`` up and moves ``_56999_`` to SLVT, and reads +11.0 ps.
+Commit cf44a0a leaves pin swaps out of the ECO's setup repair.
