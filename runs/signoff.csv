@@ -10,19 +10,19 @@ kindia_rtx,bench_reset_access_cycles,15
 kindia_rtx,bench_tx_mpps,800
 kindia_rtx,bench_workload_end_ns,20506.9
 kindia_rtx,bench_workload_start_ns,4614.4
-kindia_rtx,cell_area_um2,3748.97
+kindia_rtx,cell_area_um2,3758.68
 kindia_rtx,core_area_um2,87706.5
 kindia_rtx,die_area_um2,88993.1
 kindia_rtx,excepted_endpoints,1930
 kindia_rtx,exceptions,16
-kindia_rtx,hold_slack_ns,0.01658
+kindia_rtx,hold_slack_ns,0.005719
 kindia_rtx,max_delays_ns,6.25
 kindia_rtx,period_ns,1.25
-kindia_rtx,power_mw,137.081
-kindia_rtx,setup_slack_ns,0.029164
+kindia_rtx,power_mw,139.438
+kindia_rtx,setup_slack_ns,0.028934
 kindia_rtx,synth_cells,15456
 kindia_rtx,timed_endpoints,19665
-kindia_rtx,wire_length_um,265634
+kindia_rtx,wire_length_um,267434
 rtx_slice,bench_idle_end_ns,5699.4
 rtx_slice,bench_idle_start_ns,699.4
 rtx_slice,bench_incast_mpps,799.8
