@@ -489,8 +489,10 @@ ended with every tree pin within 65 ps (worst 63.2 ps at
 their mean, the port registers within 29.9 ps, and the top's registers
 +0.6 ps (``core_clk``) and +0.5 ps (``ring_clk``) from the slices' after
 the end-of-stage rebalance (one delay buffer) and the size trim. Its hold
-repair added 269 buffers and stopped with RSZ-0064 at +4.9 ps, short of
-its 15 ps margin, which the global-route stage's repair continues; setup
+repair stopped with RSZ-0064 at +4.9 ps, short of its 15 ps margin, which
+the global-route stage's repair continues, and left 3,872 hold buffers in
+the database (counted by name in ``cts.odb``; the resizer's own message
+reads 269, so its messages are not used for counts at the top); setup
 read +6.8 ps. Under the M3 estimate the same stage had ended with 35 tree
 pins over 65 ps and hold at -39.9 ps after 5,910 buffers (above). Commit
 95d08d5 therefore estimates the top's clock wires at M5's resistance and
