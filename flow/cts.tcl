@@ -385,6 +385,19 @@ if {[info exists clock_group_target]} {
   repair_clock_tree_slew $clock_slew_tree_target
   detailed_placement
   estimate_parasitics -placement
+  # Those shifts move port registers with their groups: on release 1.2's
+  # trial 6 the port registers stood within 36.1 ps of the mean before them
+  # and up to 90 ps late on the routed top, where flat timing, whose
+  # reference register stood 42 ps before the top's mean at FF, failed hold
+  # on an input port path into one of them by 9.6 ps. So they are balanced
+  # again last.
+  if {$tree_stage_mending} {
+    foreach clock [all_clocks] {
+      balance_port_registers [get_name $clock] $port_arrival_target 1
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 # The blocks' balance comes last, since group shifts, slew repair and
 # legalization after it moved the slices' pins 11 ps and our registers 2 ps
