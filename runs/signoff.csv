@@ -34,16 +34,16 @@ rtx_slice,bench_reset_access_cycles,15
 rtx_slice,bench_tx_mpps,800
 rtx_slice,bench_workload_end_ns,20506.9
 rtx_slice,bench_workload_start_ns,4614.4
-rtx_slice,cell_area_um2,5518.05
+rtx_slice,cell_area_um2,5418.39
 rtx_slice,core_area_um2,17077.3
 rtx_slice,die_area_um2,17646.5
 rtx_slice,excepted_endpoints,1908
 rtx_slice,exceptions,16
-rtx_slice,hold_slack_ns,0.004815
+rtx_slice,hold_slack_ns,0.005078
 rtx_slice,max_delays_ns,3.4375
 rtx_slice,period_ns,1.25
-rtx_slice,power_mw,30.5856
-rtx_slice,setup_slack_ns,0.00692
+rtx_slice,power_mw,30.9032
+rtx_slice,setup_slack_ns,0.013264
 rtx_slice,synth_cells,32244
 rtx_slice,timed_endpoints,23268
-rtx_slice,wire_length_um,284404
+rtx_slice,wire_length_um,282331
