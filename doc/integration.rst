@@ -174,6 +174,17 @@ Clocks
      - 10 ns
      - the configuration ring nodes
 
+Every clock-tree pin inside the block, buffers, gates and register pins
+alike, is held to 85 ps of transition at SS by the block's constraints
+(``set_max_transition -clock_path``), so the chip's clock at ``core_clk``
+and ``ring_clk`` should arrive within that as well. In trial 6 of release
+1.2 (Release 1.2, section Trial 6) the slowest tree pin read 84.7 ps at SS.
+The clock latency inside the block, which the timing models carry in
+their arcs, read (sign-off's clock-arrival figure for the top) 622 ps at
+SS, 469 ps at TT and 384 ps at FF on ``core_clk``, and 388, 293 and
+240 ps on ``ring_clk``; read flat, the slices' registers stand 19 to 28 ps
+before the top's own at SS.
+
 The two clocks are asynchronous, and the block needs no phase relation
 between them. Every path between them ends in a two-flop synchronizer or in
 a word held by the ring's handshake. The block's timing assumes 40 ps of
@@ -388,9 +399,12 @@ from the level's routed database, and reads each level and mode back with
 The timing models are made from the functional constraints without
 ``set_driving_cell``, so the chip applies its own drivers. In the hand-off
 constraints each budget names the register at the mean clock arrival as its
-reference pin. So far ``make handoff`` has built views of the slice only.
-The top's views have not been built, and the abstract figures above come
-from the abstract step of ``flow/handoff.tcl`` run alone on the top route 3
+reference pin. ``make handoff`` builds the views of both levels; release
+1.1's release run and release 1.2's trial 6 did. The top's committed
+models in ``views/`` are trial 6's (Release 1.2, section Trial 6); the flow
+has changed since, so they match a build of that trial's commit, cf44a0a,
+not yet one of the current flow. The abstract figures above come from the
+abstract step of ``flow/handoff.tcl`` run alone on the top route 3
 database.
 
 Power figures
