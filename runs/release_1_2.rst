@@ -512,3 +512,147 @@ the reference register 1.45 ps later: the swapped nets' extracted
 parasitics no longer match their pins. The same repair without pin swaps
 sizes ``input4762`` up and moves ``_56999_`` to SLVT, and reads +11.0 ps.
 Commit cf44a0a leaves pin swaps out of the ECO's setup repair.
+
+Trial 6
+-------
+
+``make NUM_THREADS=8 signoff`` of commit cf44a0a in a clean clone with an
+empty build folder, from 03:26 to 07:30 (the own checks ran on after the
+top's signoff run, alongside the runs below). It was started as the
+release run, but the committed top views were still release 1.1's, so the
+top's ``rebuilt`` check could not pass, and flat timing failed; it is
+recorded as a trial. Two own checks failed, flat timing and clock skew,
+both at the top (below).
+
+The slice's placement repeated trial 3's: its tree stage ended with the same
+2,470 hold buffers as the stage test on trial 3's placement. Both ECO
+rounds routed clean in one round (47 cells, then one), and the flow's final
+report read setup +13.6 ps and hold +5.1 ps. The top's tree stage ended
+with every tree pin within 65 ps but one at 66.5 ps (``clkbuf_group_233/A``,
+a group-shift buffer 97 um from its driver), its registers +1.5 ps from the
+slices' after the trim, and hold at -7.7 ps short of its margin; its routed
+database read setup +28.4 ps and hold -3.0 ps before the ECO. The first ECO
+round split two slow leaf drivers, moved 94 late port registers up a level,
+added 1,325 hold buffers and routed clean in its second route round (the
+first stopped on DRT-1231 at one pin); the second ECO round added 19.
+
+.. list-table:: Sign-off of trial 6
+   :header-rows: 1
+
+   * - level
+     - ``signoff run`` (in ``make signoff``)
+     - ``signoff run --release`` (own ``--out``, after the views below)
+   * - rtx_slice
+     - SIGNOFF PASS rtx_slice: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults
+     - SIGNOFF PASS rtx_slice: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults
+   * - kindia_rtx
+     - SIGNOFF FAIL kindia_rtx (not signed off): 30 passed; failed: rebuilt;
+       not applicable: frozen, antenna, faults
+     - SIGNOFF PASS kindia_rtx: 31 passed; not applicable: frozen, antenna,
+       faults
+
+The top failed ``rebuilt`` alone: its Liberty models differed from the
+committed ones (the LEF was equal). Commit 3d27dc4 commits the models that
+this run built, and the top's rows of ``runs/signoff.csv`` from a ``signoff
+run --record`` on the same build (own ``--out``); ``signoff run --release``
+of the top on that commit, on the same build, then passed. The slice's rows
+come from a ``--record`` run on the same build as well (eba2979), and the
+slice's ``--release`` run after it passed. These ``--release`` verdicts are
+on trial 6's build, not on a release run.
+
+Own checks on trial 6: scan shift PASS (12 chains), four-state reset PASS,
+SLVT share PASS (0.6%), idle power PASS (5.785 mW, 12.2% of the
+47.405 mW full load of the standard cells at TT; release 1.1: 9.8%), and
+the clock-slew check PASS, which now judges
+every tree pin against the constraints' 85 ps in both modes at SS, TT and
+FF (283,866 pin readings): worst 84.7 ps at the top's
+``clkbuf_4_2_0__14642_/A`` at SS, 84.6 ps in the slice
+(``clkbuf_3_6_0__30309_/A``). Flat timing failed::
+
+    flat_result: func SS setup wns 15.5 tns 0.0
+    flat_result: func SS hold wns 9.3 tns 0.0
+    flat_result: func FF hold wns -9.6 tns -40.3
+    flat_timing: FAIL func FF hold WNS -9.6 ps; shift FF hold WNS -9.6 ps
+
+The clock-skew check failed at the top, read flat::
+
+    clock_skew: kindia_rtx SS core_clk: 25253 registers, latency 616.8 to 786.3 ps (mean 650.2), skew 169.5 ps, [...] 235 outside mean +-62.5 ps
+    clock_skew:   u_path_table.response_way[0]$_DFFE_PP_/CLK 786.3 ps, +136.1 from the mean
+    clock_skew:   fb_valid[2]$_SDFF_PP0_/CLK 765.7 ps, +115.5 from the mean
+    clock_skew: FAIL kindia_rtx SS core_clk 235 registers beyond +-62.5 ps; kindia_rtx TT core_clk 166 registers beyond +-62.5 ps; kindia_rtx FF core_clk 63 registers beyond +-62.5 ps
+
+The slice passed it (52.4 ps of skew at SS, none outside), and so did
+``ring_clk`` at the top. The late registers are groups that the top's tree
+stage left beyond its 30 ps target (its last balance: 8 groups, registers
+up to +67.3 ps of the mean on placement estimates), which routing made
+later still. The utilization check passed (slice 57.4%, top 88.1%, spine
+39.0%).
+
+On trial 6's ``cts.odb`` (placement estimates, SS) the late groups all
+hang at the ends of the spine, below chains of the tree stage's slew
+buffers that run north and south from the spine's centre: for example
+``clkbuf_leaf_17_core_gclk_regs`` (35 registers, ``fb_data``, +94.5 to
++100.0 ps) sits at (151, 14) um behind ``clkbuf_1_0_0_core_gclk_regs``
+at (183, 141) through six BUFx16f stages at 25 to 30 ps each, and the
+``u_path_table`` response registers (+102.7 ps) and ``tx_sent`` (+77.2 to
++80.5 ps) likewise. No net further up such a chain saves the two buffers
+that a late group's move needs, and the balance only delays early groups
+towards the mean, so these stay late. A fix has to aim the registers
+near the centre at the far ends' arrival (delay the many, since the few
+cannot be made earlier) or shorten the chains; neither is made yet.
+
+The failing flat path is ``tx_out_ready`` into ``tx_sent[3]``, a top port
+register clocked at 437.6 ps at FF, 53 ps after the top's mean, where the
+flat reference register (``u_slice2/u_core.u_count.holder_data[2][48]``)
+stands 13 ps before the top's mean. On the routed top the port registers
+stood up to 90.6 ps late at SS (``fb_data``, ``fb_valid`` behind
+``clkbuf_group_233``), though the tree stage had balanced them to within
+36.1 ps: the group shifts that follow that balance moved them. Commit
+da120f1 balances the port registers again after the last group shifts.
+
+The hierarchy on the routed layout, read flat with
+``scripts/flat_vs_views.tcl`` (late arrival, mean of each part's
+``core_clk`` registers):
+
+.. csv-table:: Clock arrival, flat, trial 6 (ps)
+   :header: "corner", "top's own", "u_slice0", "u_slice1", "u_slice2", "u_slice3", "flat reference"
+
+   "SS", 670.6, 644.4, 642.2, 651.6, 647.3, 652.8
+   "FF", 412.7, 395.4, 393.5, 400.6, 396.4, 399.5
+
+The tree stage left the top's registers +1.5 ps from its aim, the slices'
+arrival plus 7 ps; on the routed layout read flat they stand 24.2 ps after
+the slices' mean at SS, so routing and the flat reading moved the top's
+tree 15.7 ps later than the slices' branch (trial 1: 2.5 ps the other way,
+before its ECO). The flat reference stands 17.8 ps before the top's mean
+at SS (item 5 asks 5 ps); ``ring_clk``: top 417.8 ps, slices 420.0 to
+431.6, reference 424.5. The aim (``clock_branch_routed_gain``) is not
+changed on this one reading, since two trials disagree by 18 ps.
+
+.. csv-table:: Release 1.1 against trial 6
+   :header: "", "release 1.1", "trial 6"
+
+   "slice hold buffers (``scripts/cell_breakdown.tcl``)", "4,902", "3,068"
+   "slice placed cells", "40,336", "38,596"
+   "slice setup at SS, hold at FF (signoff, ps)", "+6.9, +4.8", "+13.3, +5.1"
+   "slice worst tree pin at SS, own check (ps)", 164.4, 84.6
+   "slice port-register skew (signoff, ps)", 38.9, 25.5
+   "slice IR drop (signoff)", "0.405%", "0.419%"
+   "slice power (signoff, mW)", 30.6, 30.9
+   "top hold buffers", "6,713", "6,269"
+   "top placed cells", "25,081", "24,822"
+   "top setup at SS, hold at FF (signoff, ps)", "+29.2, +16.6", "+28.9, +5.7"
+   "top worst tree pin at SS, own check (ps)", 167.8, 84.7
+   "top port-register skew (signoff, ps)", 42.2, 56.1
+   "top IR drop (signoff)", "1.50%", "1.52%"
+   "top power (signoff, mW)", 137.1, 139.4
+   "flat setup at SS, hold at FF (own check, ps)", "+8.5, +3.5", "+15.5, -9.6"
+
+The top's hold buffers by class (``scripts/cell_breakdown.tcl`` on the final
+database): scan hops 1,716, slice outputs to registers 1,093, register to
+register 921, input ports to registers 906, registers to SRAM inputs 875,
+registers and input ports to registers 412, the rest 346. The tree stage
+left 4,651 in the database, global route 274 more, the ECO 1,344 more. The
+aim (3,350 at the top, 2,450 in the slice) is missed at both levels.

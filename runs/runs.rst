@@ -647,3 +647,25 @@ unless the row says global route.
      - pass (signoff drc)
      - 5,418 um2 of cells, 38,597 cells, 3,071 hold buffers
      - release_1_2.rst
+   * - release 1.2 trial 5
+     - 95d08d5, 64275e1 and cf44a0a, stage tests on trial 3's and trial 4's databases
+     - both
+     - the top's tree stage under the M5 estimate with one late group a net a round: every tree pin within 65 ps, registers within -29.5 and +30.8 ps of the mean, +0.6 ps from the slices'; the slice's setup miss traced to an ECO pin swap
+     - +6.8 after the top's tree stage (flow)
+     - 0
+     - +4.9 after the top's tree stage (flow)
+     - not run
+     - not run
+     - top 3,872 hold buffers after the tree stage; slice 2,470
+     - release_1_2.rst
+   * - release 1.2 trial 6
+     - cf44a0a, clean clone, empty build folder, make signoff
+     - both
+     - slice SIGNOFF PASS (29 passed) and --release PASS; top FAIL on rebuilt alone (30 passed), --release PASS once its models were committed (3d27dc4); own checks: flat timing FAIL (hold -9.6 ps at FF), clock skew FAIL (235 top registers beyond 62.5 ps at SS), the rest PASS, clock-slew worst 84.7 ps against 85
+     - slice +13.3, top +28.9 (signoff); flat +15.5
+     - 0
+     - slice +5.1, top +5.7 at FF (signoff); flat -9.6 at FF
+     - 0 (signoff routing)
+     - pass (signoff drc, both levels)
+     - slice 38,596 cells, 3,068 hold buffers; top 24,822 cells, 6,269 hold buffers
+     - release_1_2.rst
