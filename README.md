@@ -108,47 +108,49 @@ plan at 1,024.
   released: the figures above are release 1.1's, built by its own commit.
   Main's constraints limit clock-path slew to 85 ps at every tree pin
   (specification, section Clock trees), which release 1.1's layouts do not
-  meet (164.4 ps in the slice, `runs/clock_measure.rst`). The first release
-  run (commit c667737) stopped in the slice's ECO route (DRT-1231, then 151
-  router markers). Trial 3 resumed its build folder on the ECO's fixes: the
-  slice routed with its slowest tree pin at 63.6 ps before the ECO, and
-  sign-off of that slice failed on setup (-25.8 ps) and data slew from one
-  net that the ECO's full reroute detoured, and on IR drop (0.606% on VDD
-  against 0.5%) at two count-SRAM clock buffers stacked at its top edge. The
-  slice now takes a second ECO round (tested alone: setup +17.4 ps, hold
-  +5.1 ps) and gives each SRAM the smallest clock buffer; trial 4 with both
-  routed clean, and `signoff run` on that slice passed 28 checks (IR drop
-  and data slew among them) and failed only slack: setup -3.3 ps on one
-  input-port path (`desc_valid` to `root_enable_q`); 3,071 hold buffers. The top's tree stage, first run under the M3
-  estimate in trial 3, ended with the top's registers 36.8 ps after the
-  slices' (now balanced again at the end of the stage: -0.7 ps on trial
-  3's placement, though the stage's hold repair then stopped at -39.9 ps
-  on transmit port registers clocked 139 ps apart), with 35 tree pins over
-  its 65 ps target (worst 195.6 ps), and with 5,506 hold buffers after
-  global route; the top's tree has to converge under that estimate before
-  the top is routed again. `make
-  signoff` on main is therefore not expected to pass yet, and the release
-  run of release 1.2 has not been made.
+  meet (164.4 ps in the slice, `runs/clock_measure.rst`). Trial 6, one
+  `make NUM_THREADS=8 signoff` of commit cf44a0a from a clean clone with an
+  empty build folder, met it at both levels (own clock-slew check PASS,
+  worst tree pin 84.7 ps at SS). The slice read SIGNOFF PASS (29 checks;
+  setup +13.3 ps, hold +5.1 ps, IR 0.419%) and `--release` passed; the top
+  failed only `rebuilt` against release 1.1's committed models (30 checks
+  passed; setup +28.9 ps, hold +5.7 ps, IR 1.52%), and `--release` passed
+  once trial 6's models were committed (3d27dc4). Two own checks failed
+  at the top, so trial 6 is not a release: flat timing, hold -9.6 ps at FF
+  on `tx_out_ready` into the port register `tx_sent[3]`, clocked 53 ps
+  after the top's mean; and clock skew, 235 top registers beyond 62.5 ps
+  of the mean at SS (worst +136.1 ps, the path table's response
+  registers). Both come from the top's tree: groups at the two ends of the
+  spine sit below long chains of slew buffers, and the group balance,
+  which can only delay early groups to the mean, leaves them late.
+  Commit da120f1 balances the port registers again after the last group
+  shifts (tree stage: 76 moved up, 41 branched, worst 57.5 ps); the late
+  groups still need a fix (aim the centre at the ends, or shorter chains).
+  The committed top models are trial 6's, so they match a build of
+  cf44a0a, not yet of the current flow: the release run needs a new trial
+  of the top, its models committed, then the clean run.
 - Hold buffers: 6,713 at the top and 4,902 in each slice in release 1.1;
-  release 1.2 aims at half of each (2,450 and 3,350). The slice reads 3,140
-  in trial 3 (2,860 in trial 2, before clock wires were estimated at M3's
-  resistance). Three attempts at the slice are recorded: balanced trees and
-  SRAM branches (trial 1), routed-stage changes (trial 2), and input
-  registers clocked early, which moved none of 645 registers because the
-  paths that they launch lack the hold slack to pay for it. What remains is
-  the input ports' budget (1,387 buffers: a minimum input delay of 0 counted
-  from the mean arrival, with no common clock path) and scan hops (707).
-  The top's ECO now keeps its 15 ps hold margin only on the 1,797 registers
-  that the slices' outputs load, where flat timing reads hold up to 14.4 ps
-  worse than the slice views, and 3 ps elsewhere (at most 2.5 ps worse);
-  on trial 1's routed top its first round then added 1,111 buffers instead
-  of about 1,800. The top's tree-stage margin (15 ps) is unchanged.
-- Flat timing counts the port budgets from a register near the mean of
-  every register, the slices' included. On trial 1's routed top (top tree
-  balanced to the slices) that reference stood 4.1 ps after the top's own
-  on `core_clk` at SS (20.6 ps in release 1.1), and 14.4 ps on `ring_clk`,
-  whose slices' registers routing moved 5 to 16 ps later than the top's.
-  The ECO's setup margin is now 15 ps (was 30).
+  release 1.2 aims at half of each (3,350 and 2,450). Trial 6 reads 6,269
+  at the top and 3,068 in the slice (`scripts/cell_breakdown.tcl`). Three
+  attempts at the slice are recorded: balanced trees and SRAM branches
+  (trial 1), routed-stage changes (trial 2), and input registers clocked
+  early, which moved none of 645 registers because the paths that they
+  launch lack the hold slack to pay for it. What remains in the slice is
+  the input ports' budget (1,365 buffers: a minimum input delay of 0
+  counted from the mean arrival, with no common clock path) and scan hops
+  (712). At the top the largest classes are scan hops (1,716), the slices'
+  outputs (1,093), register to register (921) and input ports (906). The
+  top's ECO keeps its 15 ps hold margin only on the 1,797 registers that
+  the slices' outputs load, and 3 ps elsewhere.
+- The hierarchy's clock offset (item 5 of release 1.2): on trial 6's
+  routed top, read flat, the top's own `core_clk` registers stand 24.2 ps
+  after the slices' mean at SS and the flat reference 17.8 ps before the
+  top's mean (target 5 ps); `ring_clk`: reference 6.7 ps after the top's
+  mean. The tree stage had aimed the slices 7 ps early and ended 1.5 ps
+  from that aim, so routing moved the top's tree 15.7 ps later (trial 1:
+  2.5 ps the other way); the aim is not changed on one reading. The
+  top's clock wires are estimated at M5's resistance (the slice's at M3's),
+  since its tree stage does not converge under the M3 estimate.
 - Surviving mutants: slice 6, 97 (and 23, 101, proved equivalent), top 10,
   13 and 17, each with its reason in `runs/release_1_0.rst`. On 1.1's RTL
   the locked bench also misses top mutants 6 and 97, which
