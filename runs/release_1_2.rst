@@ -517,8 +517,8 @@ Trial 6
 -------
 
 ``make NUM_THREADS=8 signoff`` of commit cf44a0a in a clean clone with an
-empty build folder, from 03:26 to 07:30 (the own checks ran on after the
-top's signoff run, alongside the runs below). It was started as the
+empty build folder, from 03:26 to 07:48 (the own checks ran on after the
+top's signoff run, alongside the runs below); it exits 2. It was started as the
 release run, but the committed top views were still release 1.1's, so the
 top's ``rebuilt`` check could not pass, and flat timing failed; it is
 recorded as a trial. Two own checks failed, flat timing and clock skew,
@@ -564,7 +564,8 @@ on trial 6's build, not on a release run.
 
 Own checks on trial 6: scan shift PASS (12 chains), four-state reset PASS,
 SLVT share PASS (0.6%), idle power PASS (5.785 mW, 12.2% of the
-47.405 mW full load of the standard cells at TT; release 1.1: 9.8%), and
+47.405 mW full load of the standard cells at TT; release 1.1: 9.8%), the
+IR map at 1.25 times peak PASS (VDD 1.14%, VSS 1.20% against 3%), and
 the clock-slew check PASS, which now judges
 every tree pin against the constraints' 85 ps in both modes at SS, TT and
 FF (283,866 pin readings): worst 84.7 ps at the top's
