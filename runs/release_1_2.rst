@@ -657,3 +657,30 @@ register 921, input ports to registers 906, registers to SRAM inputs 875,
 registers and input ports to registers 412, the rest 346. The tree stage
 left 4,651 in the database, global route 274 more, the ECO 1,344 more. The
 aim (3,350 at the top, 2,450 in the slice) is missed at both levels.
+
+Trial 7 of the top
+~~~~~~~~~~~~~~~~~~
+
+Trial 6's build folder copied (its signoff and own-check folders left
+out), the top's stages from the tree stage on run one by one with the
+Makefile's settings on commit da120f1, on trial 6's slice views (the slice
+was not built again). The port registers' second balance, after the last
+group shifts, moved 76 registers up a level and branched 41, and left them
+within 57.5 ps of the mean (placement estimates; target 56). The tree stage
+ended with hold at +13.4 ps (trial 6: -7.7 ps) and 4,560 hold buffers in
+the database (4,651), setup -5.6 ps as before, and the top's registers
++1.2 ps from their aim; global route then read setup +12.8 ps and hold
++15.0 ps with 4,769 hold buffers (trial 6: +10.0, +14.2, 4,925). The late
+groups at the spine's ends are unchanged by this commit.
+
+Routed, before the ECO, the top read setup +23.4 ps and hold -0.5 ps, with
+eight tree pins over 80 ps (worst ``clkbuf_4_2_0__14642_/A`` at 91.1 ps,
+over the 85 ps limit). The first ECO round split two slow leaf drivers,
+moved 37 port registers up a level (worst then 74.5 ps from the mean on
+the extracted routes: routing moved the port registers at the spine's ends
+late again), added 1,114 hold buffers (trial 6: 1,325) and routed clean in
+one round. The second round added 26 hold buffers; its route stopped on
+DRT-1231 at one pin, left 7 markers on 4 nets in its second route round,
+and was routing every net again in a session of its own when this record
+was written, so trial 7 has no final layout, flat timing or sign-off
+figures here.

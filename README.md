@@ -124,8 +124,12 @@ plan at 1,024.
   spine sit below long chains of slew buffers, and the group balance,
   which can only delay early groups to the mean, leaves them late.
   Commit da120f1 balances the port registers again after the last group
-  shifts (tree stage: 76 moved up, 41 branched, worst 57.5 ps); the late
-  groups still need a fix (aim the centre at the ends, or shorter chains).
+  shifts (tree stage: 76 moved up, 41 branched, worst 57.5 ps, hold +13.4
+  ps against -7.7), but on trial 7's routed top (the top alone, from the
+  tree stage) they read 74.5 ps late again, and eight tree pins read over
+  80 ps before the ECO (worst 91.1 ps); trial 7 had no final layout at this
+  record. The late groups at the spine's ends remain the cause to fix (aim
+  the centre at the ends, or shorter chains).
   The committed top models are trial 6's, so they match a build of
   cf44a0a, not yet of the current flow: the release run needs a new trial
   of the top, its models committed, then the clean run.
