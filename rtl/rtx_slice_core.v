@@ -46,7 +46,7 @@ module rtx_slice_core #(
   reg [1:0]  returned;
   reg        desc_credit_q;
   reg        fb_credit_q;
-  reg [17:0] now;
+  reg [18:0] now;
 
   wire init_done;
 
@@ -73,10 +73,10 @@ module rtx_slice_core #(
   // is ever compared across a pause.
   always @(posedge clk) begin
     if (rst) begin
-      now <= 18'd0;
+      now <= 19'd0;
     end
     else begin
-      now <= now + 18'd1;
+      now <= now + 19'd1;
     end
   end
 
@@ -413,7 +413,7 @@ module rtx_slice_core #(
     .entry_write          (entry_write),
     .entry_write_psn      (entry_write_psn),
     .entry_write_data     (entry_write_data),
-    .now_time             (now[17:6]),
+    .now_time             (now[18:6]),
     .written_valid        (written_valid),
     .written_psn          (written_psn),
     .tx_valid             (tx_valid),
@@ -465,7 +465,7 @@ module rtx_slice_core #(
     .rst        (rst),
     .enable     (scan_enable),
     .timeout    (cfg_timeout),
-    .now_time   (now[17:6]),
+    .now_time   (now[18:6]),
     .base       (base),
     .written    (written),
     .read_valid (scan_read_valid),

@@ -52,7 +52,7 @@ module rtx_slice_ops (
   output         entry_write,
   output [15:0]  entry_write_psn,
   output [63:0]  entry_write_data,
-  input  [11:0]  now_time,
+  input  [12:0]  now_time,
   output         written_valid,
   output [15:0]  written_psn,
   output         tx_valid,
@@ -146,13 +146,13 @@ module rtx_slice_ops (
   assign intake_pop = start_new;
   assign alloc = start_new;
 
-  // Entry layout: qp 63:48, dest 47:39, handle 38:23, path 22:19, time 18:7, retry 6:4
+  // Entry layout: qp 63:48, dest 47:39, handle 38:23, path 22:19, time 18:6, retry 5:3
   assign op_psn = start_replay ? offer_psn : next_psn;
   assign op_qp = start_replay ? offer_entry[63:48] : intake_data[15:0];
   assign op_dest = start_replay ? offer_entry[47:39] : intake_data[24:16];
   assign op_handle = start_replay ? offer_entry[38:23] : intake_data[40:25];
   assign op_old_path = offer_entry[22:19];
-  assign op_retry = start_replay ? offer_entry[6:4] : 3'd0;
+  assign op_retry = start_replay ? offer_entry[5:3] : 3'd0;
 
   assign inject_valid = start_failed;
   assign inject_psn = offer_psn;
@@ -333,7 +333,7 @@ module rtx_slice_ops (
 
   always @(posedge clk) begin
     if (start_failed) begin
-      failed_word <= {2'd2, offer_entry[6:4], offer_psn, offer_entry[22:19], offer_entry[38:23],
+      failed_word <= {2'd2, offer_entry[5:3], offer_psn, offer_entry[22:19], offer_entry[38:23],
                       offer_entry[47:39], offer_entry[63:48]};
     end
   end
@@ -392,7 +392,7 @@ module rtx_slice_ops (
   assign entry_write = write_valid;
   assign entry_write_psn = slot_psn[write_slot];
   assign entry_write_data = {slot_qp[write_slot], slot_dest[write_slot], slot_handle[write_slot], write_path,
-                             now_time, write_retry, 4'd0};
+                             now_time, write_retry, 3'd0};
 
   assign written_valid = write_valid & ~slot_replay[write_slot];
   assign written_psn = slot_psn[write_slot] + 16'd1;

@@ -2,10 +2,10 @@
 // the replay when the PSN left the window, was acknowledged by the time of the
 // read, is being retired as failed or replayed already, or when the pushed
 // retry count differs from the entry's. It reports the PSN as failed when the
-// entry's count is at the limit, and otherwise offers the replay to the op
-// scheduler. A push into an empty queue may have read its entry already. A push
-// dropped only because its PSN was acknowledged after it was queued still
-// counts as queued, as well as dropped.
+// entry's count is at or above the limit, and otherwise offers the replay to
+// the op scheduler. A push into an empty queue may have read its entry
+// already. A push dropped only because its PSN was acknowledged after it was
+// queued still counts as queued, as well as dropped.
 
 module rtx_slice_replay (
   input         clk,
@@ -107,11 +107,11 @@ module rtx_slice_replay (
     end
   end
 
-  // Drop, fail or replay (entry retry in bits 6:4)
-  assign entry_retry = entry[6:4];
+  // Drop, fail or replay (entry retry in bits 5:3)
+  assign entry_retry = entry[5:3];
   assign retry_match = (entry_push_retry == entry_retry);
   assign stale = entry_busy | entry_acked | ~retry_match;
-  assign at_limit = (entry_retry == retry_limit);
+  assign at_limit = (entry_retry >= retry_limit);
 
   assign offer_replay = entry_valid & ~stale & ~at_limit;
   assign offer_failed = entry_valid & ~stale & at_limit;

@@ -2,14 +2,16 @@
 // entry read per cycle in the PSN banks' free cycles, and holds a PSN at least
 // the timeout old until the window takes it as a push. While a push waits the
 // scan stops issuing. An expired entry that finds the hold register busy
-// rewinds the walk to its PSN and drops the read behind it.
+// rewinds the walk to its PSN and drops the read behind it. Send times are a
+// bit wider than the timeout, so an entry stays expired for at least 4,097
+// time units, far longer than a pass of the walk at any timeout.
 
 module rtx_slice_scan (
   input         clk,
   input         rst,
   input         enable,
   input  [11:0] timeout,
-  input  [11:0] now_time,
+  input  [12:0] now_time,
   input  [15:0] base,
   input  [15:0] written,
   output        read_valid,
@@ -32,7 +34,7 @@ module rtx_slice_scan (
   reg [15:0] reading_psn;
   reg        entry_valid;
   reg [15:0] entry_psn;
-  reg [11:0] entry_time;
+  reg [12:0] entry_time;
   reg [2:0]  entry_retry;
   reg        hold_valid;
   reg [15:0] hold_psn;
@@ -43,7 +45,8 @@ module rtx_slice_scan (
   wire        step;
   wire        jump;
   wire        in_range;
-  wire [11:0] age;
+  wire [12:0] age;
+  wire [15:0] rewind_psn;
   wire        expired;
   wire        hold_free;
 
@@ -60,13 +63,19 @@ module rtx_slice_scan (
   assign step = read_valid & read_grant;
   assign jump = (expired & ~hold_free) | (enable & ~jumped & ~in_range & (scan_psn != base));
 
+  // Nothing read under the enable acts once it falls, since the timeout can
+  // change with it. The walk goes back to the oldest PSN not yet judged.
   assign age = now_time - entry_time;
-  assign expired = entry_valid & (age >= timeout);
+  assign expired = enable & entry_valid & (age >= {1'b0, timeout});
+  assign rewind_psn = hold_valid ? hold_psn : entry_valid ? entry_psn : reading ? reading_psn : scan_psn;
   assign hold_free = ~hold_valid | push_taken;
 
   always @(posedge clk) begin
     if (rst) begin
       scan_psn <= 16'd0;
+    end
+    else if (~enable) begin
+      scan_psn <= rewind_psn;
     end
     else if (expired & ~hold_free) begin
       scan_psn <= entry_psn;
@@ -90,7 +99,7 @@ module rtx_slice_scan (
       here_ok <= (scan_offset < span);
       after_ok <= (scan_offset + 16'd1 < span);
       stepped <= step;
-      jumped <= jump;
+      jumped <= jump | ~enable;
     end
   end
 
@@ -102,8 +111,11 @@ module rtx_slice_scan (
     end
     else begin
       reading <= read_valid & read_grant;
-      entry_valid <= reading & ~(expired & ~hold_free);
-      if (expired & hold_free) begin
+      entry_valid <= enable & reading & ~(expired & ~hold_free);
+      if (~enable) begin
+        hold_valid <= 1'b0;
+      end
+      else if (expired & hold_free) begin
         hold_valid <= 1'b1;
       end
       else if (push_taken) begin
@@ -116,11 +128,11 @@ module rtx_slice_scan (
     if (read_valid & read_grant) begin
       reading_psn <= scan_psn;
     end
-    // Entry layout: send time 18:7, retry 6:4
+    // Entry layout: send time 18:6, retry 5:3
     if (reading) begin
       entry_psn <= reading_psn;
-      entry_time <= read_data[18:7];
-      entry_retry <= read_data[6:4];
+      entry_time <= read_data[18:6];
+      entry_retry <= read_data[5:3];
     end
     if (expired & hold_free) begin
       hold_psn <= entry_psn;
@@ -128,7 +140,7 @@ module rtx_slice_scan (
     end
   end
 
-  assign push_valid = hold_valid;
+  assign push_valid = hold_valid & enable;
   assign push_psn = hold_psn;
   assign push_retry = hold_retry;
 
