@@ -20,7 +20,7 @@ with two slices of 132.84 um square on each side and an 11.9 um channel
 between the north and south slices. The two path-table SRAMs stand at the
 spine's centre.
 
-.. list-table:: Hard instances (top route 3)
+.. list-table:: Hard instances (top floorplan)
    :header-rows: 1
 
    * - instance
@@ -59,11 +59,17 @@ spine's centre.
      - R0
      - spine centre, lower bank
 
-Every signal pin is on the north or south edge, centred on the spine, 0.16 um
-apart and alternately on M5 (0.064 x 0.192 um) and M7 (0.064 x 0.704 um).
-Within each edge the pins run west to east in name order.
+The top floorplan derives these positions from the slice's outline, and
+every top layout since top route 3 has them, the layouts of the committed
+views included. The abstract carries no instances.
 
-.. list-table:: Signal pins (abstract of top route 3)
+Every signal pin is on the north or south edge, centred on the spine and
+alternately on M5 (0.064 x 0.192 um) and M7 (0.064 x 0.704 um). The M7 pins
+are 0.32 um apart and each M5 pin sits on an M5 track between two of them,
+so neighbouring pins are 0.14 to 0.18 um apart (0.16 um on average). Within
+each edge the pins run west to east in name order.
+
+.. list-table:: Signal pins (committed abstract)
    :header-rows: 1
 
    * - edge
@@ -92,11 +98,12 @@ clear of those straps.
 Power
 -----
 
-The supply pins are the block's M8 and M9 straps, in VDD and VSS pairs over
-the whole outline. In top route 3 they were 1.6 um straps, a pair every
-25 um (10 pairs on M8 and 12 on M9). The grid script now draws 1.9 um
-straps, a pair every 12.5 um (commit 8f051c0), and no abstract has been made
-from it yet.
+The supply pins are the block's M8 and M9 straps, 1.9 um wide, in VDD and
+VSS pairs every 12.5 um over the whole outline. M8 has 22 pairs running east
+to west, from y = 11.545 to 279.045 um, and M9 has 25 pairs running north to
+south, from x = 5.472 to 310.472 um. In each pair the VDD strap lies 3.1 um
+above (M8) or east of (M9) the VSS strap. These are the pins of the committed
+abstract.
 
 The chip's bumps must land at the 30 sites below, at 50 um pitch in a
 checkerboard, with the pad over the pair of M9 straps that runs under each
@@ -191,7 +198,10 @@ a word held by the ring's handshake. The block's timing assumes 40 ps of
 setup and 8 ps of hold uncertainty on each clock. Both clocks must run
 whenever either reset is asserted or released, and the core becomes ready
 only after it has taken its configuration from the ring, so ``ring_clk`` must
-run before ``desc_in_ready`` and ``fb_in_ready`` can rise.
+run before ``desc_in_ready`` and ``fb_in_ready`` can rise. Once the block is
+ready, ``ring_clk`` may stop while neither reset is asserted. The core keeps
+the configuration it last took, and the ring and its status copies go on
+when the clock runs again.
 
 Resets
 ------
@@ -399,13 +409,14 @@ from the level's routed database, and reads each level and mode back with
 The timing models are made from the functional constraints without
 ``set_driving_cell``, so the chip applies its own drivers. In the hand-off
 constraints each budget names the register at the mean clock arrival as its
-reference pin. ``make handoff`` builds the views of both levels; release
-1.1's release run and release 1.2's trial 6 did. The top's committed
-models in ``views/`` are trial 6's (Release 1.2, section Trial 6); the flow
-has changed since, so they match a build of that trial's commit, cf44a0a,
-not yet one of the current flow. The abstract figures above come from the
-abstract step of ``flow/handoff.tcl`` run alone on the top route 3
-database.
+reference pin. ``make handoff`` builds the views of both levels, and
+release 1.1's release run and release 1.2's trial 6 both ran it. The top's
+committed timing models in ``views/`` are trial 6's (Release 1.2, section
+Trial 6). The flow has changed since, so they match a build of that trial's
+commit, cf44a0a, and not yet one of the current flow. The committed abstract
+is the one that both of those runs built, since each found it equal to its
+own, and the outline, pin, obstruction and supply figures in these notes are
+read from it.
 
 Power figures
 -------------
@@ -463,11 +474,12 @@ Open items
 The layouts to integrate are those of release 1.1, one clean run of
 commit 5452375 in which both levels are signed off (SIGNOFF PASS and
 ``signoff run --release`` at both). Release 1.1 changes the slice's start
-rule, and its ports, pins, budgets and grid are those of release 1.0; the
-top's committed views are that run's. One behaviour at ``tx_out`` is new:
-a slice that catches up can send descriptors faster than one in four
-cycles, and one slice's descriptors can leave in consecutive cycles,
-which the interface document already allows.
+rule, and its ports, pins, budgets and grid are those of release 1.0. The
+top's committed abstract is that run's, and its committed timing models are
+those of release 1.2's trial 6 (section Hand-off views). One behaviour at
+``tx_out`` is new: a slice that catches up can send descriptors faster than
+one in four cycles, and one slice's descriptors can leave in consecutive
+cycles, which the interface document already allows.
 
 The block reaches 800 Mpps on the testbench's peak-load workload, in which
 the four slices send to a shared set of 48 destinations. When no

@@ -217,7 +217,9 @@ New packet
 
 Acknowledgment
    An ACK, or a set bit of a SACK, for a PSN in the window that is not yet
-   acknowledged marks it acknowledged, and its path's count falls by one.
+   acknowledged marks it acknowledged, and its path's count falls by one
+   some cycles later. That time is free, so a selection may see the count
+   before or after the decrement until ``base`` has passed the PSN.
    Each bit of a SACK is judged against the window as the message finds it.
    ``base`` then moves past every acknowledged PSN at its front, but never
    before that PSN's count has fallen, so ``base`` trails the
@@ -251,16 +253,22 @@ Timeout
    runs while the timeout scan enable is set and ``timeout`` is not zero.
    While the replay queue has room, a PSN is queued at most 4,096 cycles
    later than its deadline, since the scan shares the PSN banks with
-   traffic.
+   traffic. A PSN whose timeout push still waits in the replay queue can be
+   pushed again at each visit. The engine drops each extra push and counts
+   it in ``nack_dropped``, and in ``timeouts`` as well where an
+   acknowledgment after the push dropped it.
 
 Replay
    A queued replay whose PSN was acknowledged meanwhile, or that lies behind
    ``base``, is dropped. One whose retry count already equals the retry
    limit is reported once as ``failed`` (kind 2, with its last path and
-   retry count) and then retired as if acknowledged. Any other is sent
-   again with retry count plus one, on the least-sum path with its last
-   path masked as well as full paths. Its old path's count falls by one and
-   the new path's rises by one.
+   retry count) and then retired as if acknowledged. The packet is retired
+   in the slice a few cycles after its failed report starts, which can be
+   long before the report leaves ``tx_out``, so feedback for that PSN from
+   then on finds it acknowledged (no effect) or behind ``base`` (stale).
+   Any other is sent again with retry count plus one, on the least-sum path
+   with its last path masked as well as full paths. Its old path's count
+   falls by one and the new path's rises by one.
 
 Transmit order
    Replays go before new packets. Inside the slice, operations (new, replay
@@ -776,4 +784,5 @@ Credit rules:
   queue in the spine, and the spine returns one for each entry it frees.
 - ``pq``: a slice has at most four requests open. The spine keeps a
   four-entry request queue per slice and answers each slice's requests in
-  order, a fixed number of cycles after each grant.
+  order, a fixed number of cycles after each grant. A failed report makes
+  none.

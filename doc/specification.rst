@@ -606,9 +606,10 @@ Transmit output
 ~~~~~~~~~~~~~~~
 
 The transmit register sends one descriptor of 66 bits to the spine, once for
-each operation and at most every other cycle, while the slice holds a
-transmit credit. The slice starts
-with six, the depth of its merge queue in the spine. The slice keeps four
+each operation. New packets and replays leave at most every other cycle, and
+a failed report can leave in the cycle next to another descriptor. Each
+descriptor needs a transmit credit, and the slice starts with six, the depth
+of its merge queue in the spine. The slice keeps four
 op slots, so at most four path-table requests are open at once. The
 send-time counter runs on the gated clock and stops only while the root gate
 is closed, which happens only with the window empty, so no send time is
@@ -1427,15 +1428,15 @@ What the models made us decide:
 - Feedback must reach the slice within 64,512 slice PSNs of the packet it
   names (about 322 us at full rate), since a PSN is told apart from a newer
   one only by the window check. The interface document states this.
-- The NACK's retry is compared with the entry at the replay's entry read, so
-  a stale NACK holds the pending bit until then. A current NACK arriving in
-  that time is dropped and its copy is recovered by the timeout.
+- The NACK's retry is compared with the entry at the replay's entry read,
+  and the pending bit is set only when a replay starts, so a NACK dropped
+  there never holds the pending bit. A current NACK queued behind a stale one
+  is replayed.
 - The pending bit belongs to the table slot (``psn mod WINDOW``).
-- In one cycle feedback goes before the scan, and the scan sees a pending
-  bit that a NACK sets in that cycle. Reading both from the register lets
-  both pushes in. The RTL also lets a timeout push that has waited one cycle
-  go first (section Replay-pending vector and compare table), and either
-  order admits one push.
+- A NACK sets no pending bit, so a NACK and a timeout push of one PSN can
+  both be queued. The engine drops the second, as the interface document's
+  table of requests that meet says, whichever of them the feedback stage
+  takes first (section Replay-pending vector and compare table).
 - The compare table is looked up on the state at the start of the cycle.
   Deriving it from stage valid bits after the stages move misses a replay
   passing from selection to its write.
