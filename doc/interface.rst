@@ -249,8 +249,7 @@ Timeout
    finished and that have no replay pending. Send times are kept in units of
    64 cycles, so a PSN sent (or last replayed) more than (``timeout`` - 1) x
    64 cycles ago can be queued for replay, and one sent ``timeout`` x 64
-   cycles ago or more is queued. The scan only
-   runs while the timeout scan enable is set and ``timeout`` is not zero.
+   cycles ago or more is queued, for every ``timeout`` from 1 to 4,095.
    While the replay queue has room, a PSN is queued at most 4,096 cycles
    later than its deadline, since the scan shares the PSN banks with
    traffic. A PSN whose timeout push still waits in the replay queue can be
@@ -258,17 +257,29 @@ Timeout
    it in ``nack_dropped``, and in ``timeouts`` as well where an
    acknowledgment after the push dropped it.
 
+   The scan only runs while the timeout scan enable is set and ``timeout``
+   is not zero. Once the core has taken a configuration with the enable
+   clear or ``timeout`` zero, no PSN is queued by a timeout until it takes
+   one with the enable set and ``timeout`` non-zero, and a PSN that the scan
+   read before is judged again under that configuration. Ages are taken
+   modulo 524,288 cycles, so a PSN that is still not queued that long after
+   its send is then timed as if sent again. That takes a replay queue that
+   stays full, or a scan that stays off, for more than 262,000 cycles.
+
 Replay
    A queued replay whose PSN was acknowledged meanwhile, or that lies behind
-   ``base``, is dropped. One whose retry count already equals the retry
-   limit is reported once as ``failed`` (kind 2, with its last path and
-   retry count) and then retired as if acknowledged. The packet is retired
-   in the slice a few cycles after its failed report starts, which can be
-   long before the report leaves ``tx_out``, so feedback for that PSN from
-   then on finds it acknowledged (no effect) or behind ``base`` (stale).
-   Any other is sent again with retry count plus one, on the least-sum path
-   with its last path masked as well as full paths. Its old path's count
-   falls by one and the new path's rises by one.
+   ``base``, is dropped. One whose retry count is at or above
+   ``retry_limit`` when its loss is processed is reported once as
+   ``failed`` (kind 2, with its last path and retry count) and then retired
+   as if acknowledged. Any other is sent again with retry count plus one,
+   on the least-sum path with its last path masked as well as full paths.
+   Its old path's count falls by one and the new path's rises by one.
+
+   A limit written below a packet's retry count therefore ends the packet at
+   its next loss. A packet reported failed is retired in the slice a few
+   cycles after its failed report starts, which can be long before the
+   report leaves ``tx_out``, so feedback for that PSN from then on finds it
+   acknowledged (no effect) or behind ``base`` (stale).
 
 Transmit order
    Replays go before new packets. Inside the slice, operations (new, replay

@@ -433,15 +433,15 @@ PSN bits and the row the rest of ``psn mod WINDOW``.
    * - 22:19
      - path
      - path of the copy sent last
-   * - 18:7
+   * - 18:6
      - send time
      - in units of 64 cycles, of the copy sent last
-   * - 6:4
+   * - 5:3
      - retry count
      - replays sent so far
-   * - 3:0
-     - flags
-     - slice bookkeeping
+   * - 2:0
+     -
+     - zero
 
 Send, replay, retirement and the timeout scan share the banks. Each bank
 serves one access per cycle, and when several want the same bank in one
@@ -550,9 +550,29 @@ Timeout scan
 
 The scan walks the outstanding PSNs in the PSN banks' free cycles, skipping
 those that are acknowledged or have a replay pending. It reads each entry and
-queues a replay when ``(now - send time) mod 4096`` is at least ``timeout``,
-counting it in ``timeouts``. It runs only while the scan enable is set and
-``timeout`` is not zero, and it pauses while the replay queue is full.
+queues a replay when the entry's age, ``(now - send time) mod 8192`` in units
+of 64 cycles, is at least ``timeout``, counting it in ``timeouts``. It runs
+only while the scan enable is set and ``timeout`` is not zero, and it pauses
+while the replay queue is full.
+
+The slice's cycle counter is 19 bits wide, and a send time is its upper 13
+bits, so the time base wraps every 524,288 cycles (8,192 units). The send
+time is a bit wider than the 12-bit ``timeout`` so that an entry stays
+eligible from an age of ``timeout`` up to 8,191 units, which is at least
+4,097 units (262,208 cycles) for every ``timeout`` from 1 to 4,095. A visit
+once in ``WINDOW`` x 4 cycles (below) therefore always lands in that span.
+With a send time as wide as the timeout the span would be only 4,096 -
+``timeout`` units, and near the top of the range the scan could step over
+it and leave the packet unreplayed.
+
+The enable that the scan obeys is the core's (the scan enable bit, a
+non-zero ``timeout`` and the slice ready). An entry is compared two cycles
+after its read is issued, and nothing that the scan has read acts once the
+enable is 0, because the timeout may be changing with it. While the enable
+is 0 the scan offers no push, drops its held push and any read in flight,
+and moves its walk back to the oldest PSN not yet judged, which is the held
+PSN if there is one and otherwise the oldest read in flight. The walk
+resumes from there when the enable is set again, so no PSN is skipped.
 
 The scan visits only PSNs from the base up to the written pointer. The
 pointer is the PSN after the newest one whose first entry write has finished,
@@ -596,11 +616,11 @@ the engine would mask path 5 and could choose path 3, the path that failed,
 and a few repeated NACKs would use up the three-bit retry count of a packet
 that is being delivered.
 
-A replay whose retry count already equals the retry limit is reported once as
-failed (kind 2, with its last path and retry count) and retired as if
-acknowledged. Any other replay goes through selection with its old path
-masked, and its entry is rewritten with the new path, the send time and the
-retry count plus one.
+A replay whose retry count is at or above the retry limit when the engine
+reads its entry is reported once as failed (kind 2, with its last path and
+retry count) and retired as if acknowledged. Any other replay goes through
+selection with its old path masked, and its entry is rewritten with the new
+path, the send time and the retry count plus one.
 
 Transmit output
 ~~~~~~~~~~~~~~~
