@@ -561,9 +561,6 @@ time is a bit wider than the 12-bit ``timeout`` so that an entry stays
 eligible from an age of ``timeout`` up to 8,191 units, which is at least
 4,097 units (262,208 cycles) for every ``timeout`` from 1 to 4,095. A visit
 once in ``WINDOW`` x 4 cycles (below) therefore always lands in that span.
-With a send time as wide as the timeout the span would be only 4,096 -
-``timeout`` units, and near the top of the range the scan could step over
-it and leave the packet unreplayed.
 
 The enable that the scan obeys is the core's (the scan enable bit, a
 non-zero ``timeout`` and the slice ready). An entry is compared two cycles
