@@ -433,15 +433,15 @@ PSN bits and the row the rest of ``psn mod WINDOW``.
    * - 22:19
      - path
      - path of the copy sent last
-   * - 18:7
+   * - 18:6
      - send time
      - in units of 64 cycles, of the copy sent last
-   * - 6:4
+   * - 5:3
      - retry count
      - replays sent so far
-   * - 3:0
-     - flags
-     - slice bookkeeping
+   * - 2:0
+     -
+     - zero
 
 Send, replay, retirement and the timeout scan share the banks. Each bank
 serves one access per cycle, and when several want the same bank in one
@@ -550,9 +550,26 @@ Timeout scan
 
 The scan walks the outstanding PSNs in the PSN banks' free cycles, skipping
 those that are acknowledged or have a replay pending. It reads each entry and
-queues a replay when ``(now - send time) mod 4096`` is at least ``timeout``,
-counting it in ``timeouts``. It runs only while the scan enable is set and
-``timeout`` is not zero, and it pauses while the replay queue is full.
+queues a replay when the entry's age, ``(now - send time) mod 8192`` in units
+of 64 cycles, is at least ``timeout``, counting it in ``timeouts``. It runs
+only while the scan enable is set and ``timeout`` is not zero, and it pauses
+while the replay queue is full.
+
+The slice's cycle counter is 19 bits wide, and a send time is its upper 13
+bits, so the time base wraps every 524,288 cycles (8,192 units). The send
+time is a bit wider than the 12-bit ``timeout`` so that an entry stays
+eligible from an age of ``timeout`` up to 8,191 units, which is at least
+4,097 units (262,208 cycles) for every ``timeout`` from 1 to 4,095. A visit
+once in ``WINDOW`` x 4 cycles (below) therefore always lands in that span.
+
+The enable that the scan obeys is the core's (the scan enable bit, a
+non-zero ``timeout`` and the slice ready). An entry is compared two cycles
+after its read is issued, and nothing that the scan has read acts once the
+enable is 0, because the timeout may be changing with it. While the enable
+is 0 the scan offers no push, drops its held push and any read in flight,
+and moves its walk back to the oldest PSN not yet judged, which is the held
+PSN if there is one and otherwise the oldest read in flight. The walk
+resumes from there when the enable is set again, so no PSN is skipped.
 
 The scan visits only PSNs from the base up to the written pointer. The
 pointer is the PSN after the newest one whose first entry write has finished,
@@ -596,19 +613,20 @@ the engine would mask path 5 and could choose path 3, the path that failed,
 and a few repeated NACKs would use up the three-bit retry count of a packet
 that is being delivered.
 
-A replay whose retry count already equals the retry limit is reported once as
-failed (kind 2, with its last path and retry count) and retired as if
-acknowledged. Any other replay goes through selection with its old path
-masked, and its entry is rewritten with the new path, the send time and the
-retry count plus one.
+A replay whose retry count is at or above the retry limit when the engine
+reads its entry is reported once as failed (kind 2, with its last path and
+retry count) and retired as if acknowledged. Any other replay goes through
+selection with its old path masked, and its entry is rewritten with the new
+path, the send time and the retry count plus one.
 
 Transmit output
 ~~~~~~~~~~~~~~~
 
 The transmit register sends one descriptor of 66 bits to the spine, once for
-each operation and at most every other cycle, while the slice holds a
-transmit credit. The slice starts
-with six, the depth of its merge queue in the spine. The slice keeps four
+each operation. New packets and replays leave at most every other cycle, and
+a failed report can leave in the cycle next to another descriptor. Each
+descriptor needs a transmit credit, and the slice starts with six, the depth
+of its merge queue in the spine. The slice keeps four
 op slots, so at most four path-table requests are open at once. The
 send-time counter runs on the gated clock and stops only while the root gate
 is closed, which happens only with the window empty, so no send time is
@@ -1427,15 +1445,15 @@ What the models made us decide:
 - Feedback must reach the slice within 64,512 slice PSNs of the packet it
   names (about 322 us at full rate), since a PSN is told apart from a newer
   one only by the window check. The interface document states this.
-- The NACK's retry is compared with the entry at the replay's entry read, so
-  a stale NACK holds the pending bit until then. A current NACK arriving in
-  that time is dropped and its copy is recovered by the timeout.
+- The NACK's retry is compared with the entry at the replay's entry read,
+  and the pending bit is set only when a replay starts, so a NACK dropped
+  there never holds the pending bit. A current NACK queued behind a stale one
+  is replayed.
 - The pending bit belongs to the table slot (``psn mod WINDOW``).
-- In one cycle feedback goes before the scan, and the scan sees a pending
-  bit that a NACK sets in that cycle. Reading both from the register lets
-  both pushes in. The RTL also lets a timeout push that has waited one cycle
-  go first (section Replay-pending vector and compare table), and either
-  order admits one push.
+- A NACK sets no pending bit, so a NACK and a timeout push of one PSN can
+  both be queued. The engine drops the second, as the interface document's
+  table of requests that meet says, whichever of them the feedback stage
+  takes first (section Replay-pending vector and compare table).
 - The compare table is looked up on the state at the start of the cycle.
   Deriving it from stage valid bits after the stages move misses a replay
   passing from selection to its write.
