@@ -379,6 +379,7 @@ module kindia_rtx_tb;
     core_rst_n = 1;
     core_release_at = cycle;
     status_age = int'($ceil(300.0 / period_ns));
+    config_reach = status_age;
     monitor_on = 1;
     awaiting_ready = 1;
     wait_ready();

@@ -17,6 +17,8 @@ localparam int TIMEOUT_EARLY = 72;
 localparam int TIMEOUT_LATE = 4096 + 256;
 localparam int TOKEN_DEADLINE = 4000;
 localparam int CONFIG_SETTLE = 400;
+// Cycles from a ring write to the core taking it (300 ns)
+int config_reach;
 // No time is given at which a replay stops being pending, so a NACK for the new copy
 // within this many cycles of its transmit descriptor may be dropped
 localparam int PENDING_SETTLE = 32;
@@ -737,7 +739,7 @@ endtask
 function automatic bit config_overlaps(input int s, input int k, input longint from_time, input longint to_time);
   longint start, stop;
   start = config_time[s][k];
-  stop = (k + 1 < config_time[s].size()) ? config_time[s][k + 1] + CONFIG_SETTLE : cycle + 1;
+  stop = (k + 1 < config_time[s].size()) ? config_time[s][k + 1] + config_reach : cycle + 1;
   return start <= to_time && stop >= from_time;
 endfunction
 
@@ -753,9 +755,10 @@ function automatic bit timeout_justified(input int s, input longint sent, input 
   return 0;
 endfunction
 
+// a failed report needs a limit at or below its retry count
 function automatic bit limit_possible(input int s, input int retry, input longint from_time);
   for (int k = 0; k < config_time[s].size(); k++)
-    if (config_limit[s][k] == retry && config_overlaps(s, k, from_time, cycle))
+    if (config_limit[s][k] <= retry && config_overlaps(s, k, from_time, cycle))
       return 1;
   return 0;
 endfunction
@@ -914,6 +917,7 @@ task automatic on_transmit(input bit [127:0] word);
   bit [15:0] qp, handle, psn;
   bit [8:0] dest;
   int path, s, retry, kind, slot;
+  longint judged_from;
   string what;
   qp = word[15:0];
   dest = word[24:16];
@@ -988,19 +992,25 @@ task automatic on_transmit(input bit [127:0] word);
   if (qp != slot_qp[s][slot] || dest != slot_dest[s][slot] || handle != slot_handle[s][slot])
     fail($sformatf("%s: qp/dest/handle %0d/%0d/%0d, packet had %0d/%0d/%0d", what, qp, dest, handle,
                    slot_qp[s][slot], slot_dest[s][slot], slot_handle[s][slot]));
+  // The engine reads the limit after the push. A replay that only a NACK can explain was pushed
+  // when that NACK was taken.
+  judged_from = cycle - TOKEN_DEADLINE;
+  if (slot_token[s][slot] && slot_token_retry[s][slot] == slot_retry[s][slot] && !slot_token_optional[s][slot]
+      && !timeout_justified(s, slot_sent[s][slot], cycle))
+    judged_from = slot_token_at[s][slot];
   if (kind == 1) begin
     if (path == slot_path[s][slot])
       fail($sformatf("%s: replay on its last path", what));
     if (retry != slot_retry[s][slot] + 1)
       fail($sformatf("%s: expected retry %0d", what, slot_retry[s][slot] + 1));
-    if (retry > limit_max(s, cycle - TOKEN_DEADLINE))
+    if (retry > limit_max(s, judged_from))
       fail($sformatf("%s: retry beyond the retry limit", what));
   end else begin
     if (path != slot_path[s][slot])
       fail($sformatf("%s: failed report with path other than the last (%0d)", what, slot_path[s][slot]));
     if (retry != slot_retry[s][slot])
       fail($sformatf("%s: failed report with retry other than the count reached (%0d)", what, slot_retry[s][slot]));
-    if (!limit_possible(s, retry, cycle - TOKEN_DEADLINE))
+    if (!limit_possible(s, retry, judged_from))
       fail($sformatf("%s: failed report below the retry limit", what));
   end
 
