@@ -277,7 +277,7 @@ def scenario_replay(writer):
     slice_ = writer.block.slices[slice_index]
     qp = qp_for_slice(slice_index, 0x2A)
     dest = 77
-    for index in range(6):
+    for index in range(7):
         writer.desc(qp, dest, 0x300 + index)
     writer.expect_all()
     first = slice_.base
@@ -306,6 +306,14 @@ def scenario_replay(writer):
     writer.settle_config()
     for retry in range(8):
         writer.nack(slice_index, first + 5, retry)
+    writer.wait(RETIRE_SETTLE)
+
+    # limit lowered below the count reached: the next loss is reported failed
+    for retry in range(3):
+        writer.nack(slice_index, first + 6, retry)
+    writer.ring_write(1, 0x04, 1)
+    writer.settle_config()
+    writer.nack(slice_index, first + 6, 3)
     writer.wait(RETIRE_SETTLE)
     writer.ring_write(1, 0x04, 3)
     writer.settle_config()

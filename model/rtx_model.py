@@ -193,7 +193,7 @@ class Slice:
             if entry.acked or retry != entry.retry:
                 self.stats["nack_dropped"] += 1
                 continue
-            if entry.retry == self.retry_limit:
+            if entry.retry >= self.retry_limit:
                 word = make_transmit(entry.qp, entry.dest, entry.handle, entry.path, self.index,
                                      psn, entry.retry, KIND_FAILED)
                 self.stats["failed"] += 1

@@ -361,7 +361,7 @@ begin
 end;
 
 rule "report failed"
-  queued > 0 & !replay_stale() & entries[slot(queue[0].psn)].retry = RETRY_LIMIT
+  queued > 0 & !replay_stale() & entries[slot(queue[0].psn)].retry >= RETRY_LIMIT
 ==>
 var p: Psn;
 begin

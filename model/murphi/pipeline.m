@@ -438,7 +438,7 @@ ruleset descriptor: 0..DESTS; kind: Feedback; fb_psn: Psn; fb_retry: Retry;
             assert e.handle = p "replay reads another packet's entry";
             offer_valid := true;
             offer.psn := p;
-            offer.failed := e.retry = RETRY_LIMIT;
+            offer.failed := e.retry >= RETRY_LIMIT;
             offer.entry := e;
           end;
         end;
