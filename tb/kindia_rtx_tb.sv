@@ -58,6 +58,7 @@ module kindia_rtx_tb;
   int     errors;
   bit     monitor_on;
   int     seed;
+  longint watchdog_limit;
 
   // Kept small on purpose: Verilator inlines every call of a task
   task automatic fail(input string message);
@@ -397,6 +398,9 @@ module kindia_rtx_tb;
       "idle":     run_idle();
       "model":    run_model();
       "timeout":  run_timeout();
+      "timeout_high":  run_timeout_high();
+      "limit_lowered": run_limit_lowered();
+      "scan_disable":  run_scan_disable();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     scores_final();
@@ -405,12 +409,11 @@ module kindia_rtx_tb;
 
   // watchdog
   initial begin
-    longint limit;
-    limit = 400000;
-    void'($value$plusargs("watchdog=%d", limit));
+    watchdog_limit = 400000;
+    void'($value$plusargs("watchdog=%d", watchdog_limit));
     forever begin
       @(posedge core_clk);
-      if (cycle > limit) begin
+      if (cycle > watchdog_limit) begin
         fail("watchdog expired");
         finish_run();
       end

@@ -17,6 +17,7 @@ longint    ring_open_at;
 bit        ring_reset_acting;
 int        ring_byte;
 int        ring_idle;
+int        ring_min_idle;
 bit [23:0] ring_frame;
 bit [23:0] ring_capture;
 int        ring_capture_count;
@@ -30,6 +31,7 @@ task automatic ring_setup();
   ring_reset_acting = 0;
   ring_byte = 0;
   ring_idle = 1;
+  ring_min_idle = 1;
   ring_capture_count = 0;
 endtask
 
@@ -65,7 +67,7 @@ always @(negedge ring_clk) begin
     ring_in_data = ring_byte == 1 ? ring_frame[15:8] : ring_frame[7:0];
     ring_byte = ring_byte == 2 ? 0 : ring_byte + 1;
     ring_idle = 0;
-  end else if (ring_idle >= 1 && ring_send_queue.size() > 0
+  end else if (ring_idle >= ring_min_idle && ring_send_queue.size() > 0
                && (ring_cycle + 1 >= ring_open_at || !ring_send_expected[0])) begin
     bit expected;
     ring_frame = ring_send_queue.pop_front();

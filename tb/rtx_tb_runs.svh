@@ -1135,6 +1135,220 @@ task automatic run_timeout();
   check_counters();
 endtask
 
+// Slice 0 with a full window, no feedback and a timeout near the top of its range. Every packet
+// must come back as a replay within TIMEOUT_LATE cycles of its deadline, and each replay is
+// acknowledged so that the next timeout starts from an empty window.
+task automatic timeout_full_window(input int timeout);
+  longint sent_at [WINDOW];
+  bit     replayed [WINDOW];
+  int     first, count, late;
+  longint worst, limit;
+  respond_mode = RESPOND_NONE;
+  tx_collected.delete();
+  tx_collect = 1;
+  ring_write(1, 1, 0);
+  ring_write(1, 2, timeout & 255);
+  ring_write(1, 3, timeout >> 8);
+  ring_write(1, 1, 1);
+  settle_config();
+
+  first = next_psn[0];
+  for (int i = 0; i < WINDOW; i++) begin
+    replayed[i] = 0;
+    send_desc(desc_word(qp_for_slice(0, i % 64), 300 + i % 32, i));
+  end
+  count = 0;
+  late = 0;
+  worst = -1000000;
+  limit = cycle + 64 * timeout + 4 * WINDOW + TIMEOUT_LATE + 400;
+  while (count < WINDOW && cycle < limit) begin
+    @(posedge core_clk);
+    #0.01;
+    while (tx_collected.size() > 0) begin
+      bit [127:0] word;
+      int index;
+      word = tx_collected.pop_front();
+      index = wrap16(word[62:47] - first);
+      if (word[46:45] != 0 || index >= WINDOW)
+        continue;
+      if (word[67:66] == 0) begin
+        sent_at[index] = cycle;
+      end else if (!replayed[index]) begin
+        longint lateness;
+        replayed[index] = 1;
+        count++;
+        lateness = cycle - (sent_at[index] + 64 * timeout);
+        if (lateness > worst)
+          worst = lateness;
+        if (lateness > TIMEOUT_LATE) begin
+          late++;
+          if (late <= 3)
+            fail($sformatf("timeout %0d: psn %0d replayed %0d cycles after its deadline", timeout,
+                           word[62:47], lateness));
+        end
+        send_fb(fb_word(0, 0, word[62:47]));
+      end
+    end
+  end
+  tx_collect = 0;
+  note($sformatf("timeout %0d: %0d of %0d packets replayed, worst %0d cycles after the deadline, %0d later than %0d",
+                 timeout, count, WINDOW, worst, late, TIMEOUT_LATE));
+  if (count < WINDOW)
+    fail($sformatf("timeout %0d: %0d of %0d packets never replayed, %0d cycles after the last deadline", timeout,
+                   WINDOW - count, WINDOW, cycle - (sent_at[WINDOW - 1] + 64 * timeout)));
+  quiesce();
+endtask
+
+task automatic run_timeout_high();
+  if (watchdog_limit < 1400000)
+    watchdog_limit = 1400000;
+  set_all_slices(1, 0);
+  settle_config();
+  timeout_full_window(4095);
+  timeout_full_window(4094);
+  timeout_full_window(4088);
+  timeout_full_window(6);
+  ring_write(1, 1, 0);
+  ring_write(1, 2, 8'h80);
+  ring_write(1, 3, 0);
+  settle_config();
+  check_counters();
+endtask
+
+// Three packets a slice at retry count 3 under limit 7, then the limit lowered to 1. The next loss
+// of each must end in one failed report at retry 3, and no later copy may go out.
+task automatic run_limit_lowered();
+  int psn [4][3];
+  int replays, failed, wrapped;
+  longint start;
+  respond_mode = RESPOND_NONE;
+  set_all_slices(1, 0);
+  set_all_slices(4, 7);
+  settle_config();
+  for (int s = 0; s < 4; s++)
+    for (int k = 0; k < 3; k++)
+      send_desc(desc_word(qp_for_slice(s, 60 + k), 150 + 7 * k, k));
+  drain();
+  for (int s = 0; s < 4; s++)
+    for (int k = 0; k < 3; k++)
+      psn[s][k] = wrap16(next_psn[s] - 3 + k);
+
+  replays = 0;
+  failed = 0;
+  wrapped = 0;
+  for (int retry = 0; retry < 3; retry++) begin
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 3; k++)
+        send_fb(fb_word(2, s, psn[s][k], retry));
+    wait_cycles(150);
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 3; k++)
+        if (slot_retry[s][psn[s][k] % WINDOW] != retry + 1)
+          fail($sformatf("slice %0d psn %0d: retry %0d after NACK %0d under limit 7", s, psn[s][k],
+                         slot_retry[s][psn[s][k] % WINDOW], retry));
+  end
+
+  set_all_slices(4, 1);
+  wait_cycles(300);
+  tx_collected.delete();
+  tx_collect = 1;
+  for (int s = 0; s < 4; s++)
+    for (int k = 0; k < 3; k++)
+      send_fb(fb_word(2, s, psn[s][k], 3));
+  start = cycle;
+  while (cycle - start < 2000) begin
+    @(posedge core_clk);
+    #0.01;
+    while (tx_collected.size() > 0) begin
+      bit [127:0] word;
+      word = tx_collected.pop_front();
+      if (word[67:66] == 1) begin
+        replays++;
+        if (word[65:63] == 0)
+          wrapped++;
+        schedule_fb(fb_word(2, word[46:45], word[62:47], word[65:63]), 40 + $urandom_range(20));
+      end else if (word[67:66] == 2) begin
+        failed++;
+        if (word[65:63] != 3)
+          fail($sformatf("slice %0d psn %0d reported failed at retry %0d, not 3", word[46:45], word[62:47],
+                         word[65:63]));
+      end
+    end
+  end
+  tx_collect = 0;
+  note($sformatf("after the limit fell to 1: %0d replays (%0d with retry 0), %0d failed reports; %0d replays in all",
+                 replays, wrapped, failed, 36 + replays));
+  if (replays != 0 || failed != 12)
+    fail($sformatf("limit lowered from 7 to 1 at retry 3: %0d replays and %0d failed reports, expected 36 and 12",
+                   36 + replays, failed));
+  if (wrapped != 0)
+    fail($sformatf("%0d replays with retry 0", wrapped));
+  set_all_slices(4, 3);
+  settle_config();
+  quiesce();
+  check_counters();
+endtask
+
+// Slice 3 under its reset configuration with one packet out. The scan is disabled and the timeout
+// set to 1 in frames close enough that the core can take both in one word. A read that the scan
+// made just before must not be pushed, so the packet, far from its deadline under timeout 128, is
+// never replayed. The gap between frames and the start of the writes against the packet's send
+// are swept, since only some phases put the read one cycle before the word is taken.
+task automatic run_scan_disable();
+  bit [127:0] word;
+  longint at;
+  int psn, trials, replayed;
+  if (watchdog_limit < 1000000)
+    watchdog_limit = 1000000;
+  respond_mode = RESPOND_NONE;
+  tx_collected.delete();
+  trials = 0;
+  replayed = 0;
+  for (int gap = 1; gap <= 4; gap++)
+    for (int offset = 0; offset < 64; offset++) begin
+      longint id;
+      int seen;
+      send_desc(desc_word(qp_for_slice(3, 21), 200 + offset % 8, offset));
+      next_transmit(word, at);
+      psn = word[62:47];
+      wait_cycles(1050 + offset);
+
+      tx_collect = 1;
+      ring_min_idle = gap;
+      id = ring_issued + ring_pending;
+      ring_push({3'd4, 1'b1, 1'b0, 3'd0, 8'd1, 8'd0});
+      ring_push({3'd4, 1'b1, 1'b0, 3'd0, 8'd2, 8'd1});
+      ring_push({3'd4, 1'b1, 1'b0, 3'd0, 8'd3, 8'd0});
+      ring_wait(id + 2);
+      ring_min_idle = 1;
+      wait_cycles(600);
+      tx_collect = 0;
+      seen = 0;
+      while (tx_collected.size() > 0) begin
+        word = tx_collected.pop_front();
+        if (word[67:66] != 0)
+          seen++;
+      end
+      trials++;
+      if (seen != 0) begin
+        replayed++;
+        if (replayed <= 4)
+          fail($sformatf("gap %0d offset %0d: psn %0d replayed after the scan was disabled", gap, offset, psn));
+      end
+
+      send_fb(fb_word(0, 3, psn));
+      wait_cycles(100);
+      ring_write(4, 2, 8'h80);
+      ring_write(4, 1, 1);
+      settle_config();
+    end
+  note($sformatf("%0d of %0d disable and timeout writes gave a replay", replayed, trials));
+  if (replayed != 0)
+    fail($sformatf("%0d of %0d disable and timeout writes gave a replay", replayed, trials));
+  quiesce();
+  check_counters();
+endtask
+
 // Directed sparse vectors from the reference model
 localparam int MODEL_LINES = 8192;
 bit [159:0] model_vectors [MODEL_LINES];
