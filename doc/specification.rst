@@ -1363,6 +1363,19 @@ watchdog in every run.
    * - ``test=timeout``
      - timeout replays, and a new PSN never replayed from the previous
        packet's entry
+   * - ``test=timeout_high``
+     - slice 0 with a full window and no feedback at timeouts of 4,095,
+       4,094, 4,088 and 6: every packet replayed within 4,352 cycles of its
+       deadline (the 4,096 allowed before it is queued, and 256 for the
+       replay queue)
+   * - ``test=limit_lowered``
+     - three packets a slice NACKed to retry 3 under a limit of 7, then the
+       limit set to 1: the next loss of each ends in one failed report at
+       retry 3, with no further replay
+   * - ``test=scan_disable``
+     - slice 3's scan disabled and its timeout set to 1 in frames that the
+       core takes as one word, swept over four frame gaps and 64 phases
+       against the packet's send: no timeout replay
 
 ``signoff`` is the sign-off tool. It runs these on the RTL and on the
 netlists, with coverage and mutants, and makes the equivalence, crossing,
