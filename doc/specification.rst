@@ -1402,13 +1402,13 @@ limit of 300 s each. They are not part of CI.
    * - messages
      - window 2, PSN space 4, 2 paths, retry limit 1, 2 messages in flight
      - 4,039,092
-     - 80 s
+     - 62 s
      - no error, every cover reached, empty window reachable from every state
    * - pipeline
      - window 2, 3 paths, counts saturating at 1 in 2-bit lanes, retry limit 1, two count rows
        (one per bank), start allowance of 12 cycles, the select pipeline at its full depth
      - 262,084
-     - 157 s
+     - 140 s
      - no error, every cover reached, empty window reachable from every state
 
 The messages model checks ownership of each table slot, that a replay
