@@ -44,7 +44,9 @@ task automatic run_workload();
   longint start_cycle, start_count, end_cycle, end_count, new_start, replay_start;
   longint new_end, replay_end;
   longint desc_stalls, sent_start [4];
+  int scored;
   ring_write(0, 1, 2);
+  ring_write(0, 4, 4);
   set_all_slices(1, 2);
   set_all_slices(2, 8'h10);
   set_all_slices(1, 3);
@@ -55,10 +57,13 @@ task automatic run_workload();
   respond_delay_max = 160;
   respond_nack_percent = 100;
   respond_lose_percent = 1;
-  // Round-trip times below four keep every score at 0 under gain 2, so the closing probe can
-  // expect paths 0 to 15 whichever samples the block dropped.
+
+  // Round trips over the whole 12-bit field, which rtt_shift 4 maps onto qualities 0 to 255.
+  // The full-drop count is polled so that the model keeps track of which samples were taken.
+  sample_poll_on = 1;
   respond_sample_percent = 60;
-  respond_rtt_max = 3;
+  respond_rtt_max = 4095;
+  respond_ecn_percent = 10;
   offer_rotating(7600, dests);
 
   wait_cycles(2000);
@@ -69,11 +74,13 @@ task automatic run_workload();
   desc_stalls = desc_stall_cycles;
   for (int s = 0; s < 4; s++)
     sent_start[s] = sent_new[s] + sent_replay[s];
+  transmit_record_on = 1;
   $display("FIGURE workload_start_ns %0.1f", $realtime);
   while (desc_queue.size() > 200)
     @(posedge core_clk);
   end_cycle = cycle;
   end_count = tx_count;
+  transmit_record_on = 0;
   new_end = sent_new[0] + sent_new[1] + sent_new[2] + sent_new[3];
   replay_end = sent_replay[0] + sent_replay[1] + sent_replay[2] + sent_replay[3];
   $display("FIGURE workload_end_ns %0.1f", $realtime);
@@ -88,8 +95,62 @@ task automatic run_workload();
 
   quiesce();
   respond_mode = RESPOND_NONE;
+  samples_settle();
+
+  // Transmits of the window whose row held a nonzero score through their path-table answer
+  scored = 0;
+  foreach (transmit_record_at[i]) begin
+    bit nonzero;
+    nonzero = 0;
+    for (int p = 0; p < PATHS; p++) begin
+      int low, high;
+      score_range(transmit_record_dest[i], p, transmit_record_at[i] - 256, transmit_record_at[i], low, high);
+      nonzero |= low > 0;
+    end
+    scored += nonzero;
+  end
+  $display("FIGURE scored_answers %0d", scored);
+  note($sformatf("%0d of %0d new and replayed packets in the window found a nonzero score in their row", scored,
+                 transmit_record_at.size()));
+  transmit_record_dest.delete();
+  transmit_record_at.delete();
+
+  set_row_scores(dests);
   probe(dests);
   check_counters();
+endtask
+
+// The workload's samples leave most scores within a range, because the model cannot always tell which
+// ones the update buffer dropped. Gain 0 and no aging make each sample set its score, and samples six
+// cycles apart are never dropped, so every row ends at one known score on all 16 paths and the probe
+// still expects paths 0 to 15. The round trips differ below rtt_shift and some paths reach the score
+// through an ECN mark, so a sample turned into a wrong quality shows in the probe's path order.
+task automatic set_row_scores(input int dests [$]);
+  longint start;
+  ring_write(0, 2, 0);
+  ring_write(0, 5, 0);
+  settle_config();
+  start = cycle + 10;
+  foreach (dests[i]) begin
+    int score;
+    score = $urandom_range(255);
+    for (int p = 0; p < PATHS; p++) begin
+      int quality, rtt;
+      bit ecn;
+      ecn = score >= top_ecn_penalty && $urandom_range(99) < respond_ecn_percent;
+      quality = ecn ? score - top_ecn_penalty : score;
+      rtt = (quality << top_rtt_shift) | $urandom_range((1 << top_rtt_shift) - 1);
+      send_fb(with_sample(fb_word(3, 0, 0), dests[i], p, rtt, ecn), start + 6 * (i * PATHS + p));
+    end
+  end
+  drain();
+  wait_cycles(CONFIG_SETTLE);
+  samples_settle();
+  foreach (dests[i])
+    for (int p = 0; p < PATHS; p++)
+      if (score_low[dests[i]][p] != score_high[dests[i]][p] || score_low[dests[i]][p] != score_low[dests[i]][0])
+        fail($sformatf("score of destination %0d path %0d is %0d to %0d after the closing samples, expected %0d",
+                       dests[i], p, score_low[dests[i]][p], score_high[dests[i]][p], score_low[dests[i]][0]));
 endtask
 
 // Descriptor and NACK latency, from idle and warm

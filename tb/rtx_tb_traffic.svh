@@ -11,12 +11,18 @@ int respond_nack_percent;
 int respond_lose_percent;
 int respond_sample_percent;
 int respond_rtt_max;
+int respond_ecn_percent;
 int respond_sack_span;
 int scheduled_feedback;
 int sack_first [4];
 bit [63:0] sack_bits [4];
 int sack_offset [4];
 longint sack_started [4];
+
+// new and replayed packets that a run looks back on
+bit     transmit_record_on;
+int     transmit_record_dest [$];
+longint transmit_record_at [$];
 
 task automatic traffic_setup();
   respond_mode = RESPOND_NONE;
@@ -26,6 +32,8 @@ task automatic traffic_setup();
   respond_lose_percent = 0;
   respond_sample_percent = 0;
   respond_rtt_max = 3;
+  respond_ecn_percent = 0;
+  transmit_record_on = 0;
   respond_sack_span = 32;
   scheduled_feedback = 0;
   for (int s = 0; s < 4; s++) begin
@@ -51,9 +59,16 @@ function automatic int respond_delay();
   return respond_delay_min + $urandom_range(respond_delay_max - respond_delay_min);
 endfunction
 
+// Runs without ECN marks draw no number for them, so that their traffic stays as it was
 function automatic bit [127:0] maybe_sample(input bit [127:0] word, input int dest);
-  if ($urandom_range(99) < respond_sample_percent)
-    word = with_sample(word, dest, $urandom_range(15), $urandom_range(respond_rtt_max), 0);
+  if ($urandom_range(99) < respond_sample_percent) begin
+    int path, rtt;
+    bit ecn;
+    path = $urandom_range(15);
+    rtt = $urandom_range(respond_rtt_max);
+    ecn = respond_ecn_percent > 0 && $urandom_range(99) < respond_ecn_percent;
+    word = with_sample(word, dest, path, rtt, ecn);
+  end
   return word;
 endfunction
 
@@ -66,6 +81,10 @@ task automatic respond(input bit [127:0] tx);
   psn = tx[62:47];
   retry = tx[65:63];
   dest = tx[24:16];
+  if (transmit_record_on && kind != 2) begin
+    transmit_record_dest.push_back(dest);
+    transmit_record_at.push_back(cycle);
+  end
   if (respond_mode == RESPOND_NONE || kind == 2)
     return;
   if ($urandom_range(99) < respond_lose_percent)
@@ -216,7 +235,7 @@ task automatic wait_base_reported();
   count_slack_clear();
 endtask
 
-// Sixteen packets on one row take paths 0 to 15 when its counts and scores are zero
+// Sixteen packets on one row take paths 0 to 15 when its counts are zero and its scores are known and equal
 // Chunks of eight destinations keep every probe packet younger than a 1,024-cycle timeout,
 // because a timeout replay would move the counts under the probe.
 task automatic probe_work();
@@ -233,12 +252,13 @@ task automatic probe_work();
     for (int k = first; k < first + 8 && k < dests.size(); k++)
       for (int i = 0; i < 16; i++)
         for (int s = 0; s < 4; s++) begin
-          bit zero;
-          zero = 1;
+          bit level;
+          level = 1;
           for (int p = 0; p < PATHS; p++)
-            zero &= count_table[s][dests[k]][p] == 0 && count_slack[s][dests[k]][p] == 0
-                    && score_high[dests[k]][p] == 0;
-          send_desc(desc_word(qp_for_slice(s, salt + k), dests[k], 16'hc000 + i), zero ? i : -1);
+            level &= count_table[s][dests[k]][p] == 0 && count_slack[s][dests[k]][p] == 0
+                     && score_low[dests[k]][p] == score_low[dests[k]][0]
+                     && score_high[dests[k]][p] == score_low[dests[k]][0];
+          send_desc(desc_word(qp_for_slice(s, salt + k), dests[k], 16'hc000 + i), level ? i : -1);
         end
     drain();
     acknowledge_all_work();
