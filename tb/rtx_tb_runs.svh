@@ -130,6 +130,22 @@ task automatic set_row_scores(input int dests [$]);
   ring_write(0, 2, 0);
   ring_write(0, 5, 0);
   settle_config();
+
+  // past too many open states the model has lost the intake, so it starts again from the counters
+  if (intake_unknown) begin
+    int accepted, rate, full;
+    wait_cycles(CONFIG_SETTLE);
+    samples_settle();
+    ring_read16(0, 8'h10, accepted);
+    ring_read16(0, 8'h12, rate);
+    ring_read16(0, 8'h14, full);
+    check_exact("top samples accepted+dropped", (accepted + rate + full) & 16'hffff, samples_total);
+    if (log_at.size() != 0)
+      fail($sformatf("%0d samples still unsettled before the closing samples", log_at.size()));
+    intake_restart(accepted, full);
+    note($sformatf("intake taken up again at %0d accepted and %0d full drops", accepted, full));
+  end
+
   start = cycle + 10;
   foreach (dests[i]) begin
     int score;

@@ -295,6 +295,19 @@ task automatic scores_reset();
   full_read_value.delete();
 endtask
 
+// Takes the intake up again from its counters, read once every sample has long reached the table.
+// The aging count cannot be read, so every value of it is kept.
+task automatic intake_restart(input int accepted, input int full);
+  settled_state.delete();
+  for (int age = 0; age < 256; age++)
+    settled_state.push_back('{latest: LONG_AGO, earlier: LONG_AGO, age: age, accepted: accepted, full: full});
+  intake_unknown = 0;
+  settled_at = cycle;
+  full_read_low.delete();
+  full_read_high.delete();
+  full_read_value.delete();
+endtask
+
 function automatic void score_range(input int dest, input int path, input longint from_time,
                                     input longint to_time, output int low, output int high);
   int key;
