@@ -105,5 +105,9 @@ modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, and the tester holds both pins through shift"
 
 # Power and IR on the peak-load run, fed over the M6 supply pins
+# The run drains, sets known scores and probes after its steady state, so
+# power is taken over the steady state that it prints
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
