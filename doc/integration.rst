@@ -288,27 +288,27 @@ through the netlist.
      - ``core_clk``
      - 4,011
      - odd
-     - top route 3
+     - release 1.2, trial 8
    * - 1
      - spine
      - ``ring_clk``
      - 141
      - odd
-     - top route 3
+     - release 1.2, trial 8
    * - 2, 4, 6, 8
      - ``u_slice0`` to ``u_slice3``
      - ``core_clk``
-     - 5,290 each
-     - even
-     - slice route 3
+     - 5,305 each
+     - odd
+     - release 1.2, trial 8
    * - 3, 5, 7, 9
      - ``u_slice0`` to ``u_slice3``
      - ``ring_clk``
      - 209 each
      - odd
-     - slice route 3
+     - release 1.2, trial 8
 
-The longest chain takes 5,290 shift cycles, 52.9 us at 100 MHz, to load.
+The longest chain takes 5,305 shift cycles, 53.05 us at 100 MHz, to load.
 
 Port budgets
 ------------

@@ -692,8 +692,8 @@ are 1, every clock runs at 100 MHz, and each chain shifts from its
 ``scan_in`` bit to its ``scan_out`` bit. Chain flops are ASAP7 SDFH cells,
 whose QN output inverts the data at each stage, so a chain with an odd
 number of flops delivers every bit inverted. The lengths below come from the
-chain lists of the final stage, which trace each chain through the netlist
-(top route 3 for the top's chains, slice route 3 for the slices').
+chain lists of the final stage of both levels in release 1.2's trial 8,
+which trace each chain through the netlist. Every chain has an odd length.
 
 .. list-table::
    :header-rows: 1
@@ -712,8 +712,8 @@ chain lists of the final stage, which trace each chain through the netlist
      - inverted
    * - 2, 4, 6, 8
      - slices 0 to 3, ``core_clk``
-     - 5,290 each
-     - not inverted
+     - 5,305 each
+     - inverted
    * - 3, 5, 7, 9
      - slices 0 to 3, ``ring_clk``
      - 209 each
