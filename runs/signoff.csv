@@ -29,21 +29,22 @@ rtx_slice,bench_incast_mpps,799.8
 rtx_slice,bench_latency_desc_cycles,14
 rtx_slice,bench_latency_nack_cycles,17
 rtx_slice,bench_random_mpps,759.2
-rtx_slice,bench_replay_percent,50.2
+rtx_slice,bench_replay_percent,50.3
 rtx_slice,bench_reset_access_cycles,15
+rtx_slice,bench_scored_answers,12730
 rtx_slice,bench_tx_mpps,800
-rtx_slice,bench_workload_end_ns,20506.9
-rtx_slice,bench_workload_start_ns,4614.4
-rtx_slice,cell_area_um2,5418.39
+rtx_slice,bench_workload_end_ns,20616.9
+rtx_slice,bench_workload_start_ns,4704.4
+rtx_slice,cell_area_um2,5464.29
 rtx_slice,core_area_um2,17077.3
 rtx_slice,die_area_um2,17646.5
-rtx_slice,excepted_endpoints,1908
+rtx_slice,excepted_endpoints,1910
 rtx_slice,exceptions,16
-rtx_slice,hold_slack_ns,0.005078
+rtx_slice,hold_slack_ns,0.005035
 rtx_slice,max_delays_ns,3.4375
 rtx_slice,period_ns,1.25
-rtx_slice,power_mw,30.9032
-rtx_slice,setup_slack_ns,0.013264
-rtx_slice,synth_cells,32244
-rtx_slice,timed_endpoints,23268
-rtx_slice,wire_length_um,282331
+rtx_slice,power_mw,33.0596
+rtx_slice,setup_slack_ns,0.013914
+rtx_slice,synth_cells,32479
+rtx_slice,timed_endpoints,23280
+rtx_slice,wire_length_um,289534
