@@ -56,7 +56,7 @@ global_route -start_incremental
 # clock edges that the repairs below work against. A split's new nets have no
 # extracted parasitics in this round's analysis, and the release run's ECO
 # split registers onto a 200 um net that its repairs never saw. So a round
-# splits leaf drivers only where a level's settings allow it and another
+# splits drivers only where a level's settings allow it and another
 # round follows (its output is eco.odb and eco_clock_splits is set), which
 # then sees the split nets extracted; otherwise drivers are only sized.
 source flow/clock_eco.tcl
@@ -64,6 +64,23 @@ set split_allowed [expr {[info exists eco_clock_splits] && $eco_clock_splits
   && [file tail $::env(STAGE_OUTPUT)] eq "eco.odb"}]
 size_up_clock_drivers $clock_slew_target $split_allowed
 report_clock_tree_slew $eco_clock_slew_target
+
+# Tree nets over the target whose driver is already the largest clock buffer
+# are split in the same round, since sizing can't mend them. On release 1.2's
+# trial 8 one such net at the top's centre drove 11 group buffers up to 37 um
+# away, three of which read 87 ps at SS against the constraints' 85.
+if {$split_allowed} {
+  foreach net [clock_tree_nets] {
+    if {[clock_net_worst_load $net] <= $eco_clock_slew_target} continue
+    set driver_iterm [[sta::sta_to_db_net $net] getFirstOutput]
+    if {$driver_iterm eq "NULL"} continue
+    set driver [$driver_iterm getInst]
+    if {[[$driver getMaster] getName] ne [lindex $clock_buffers end] || [string match *_split* [$driver getName]]} continue
+    if {[split_clock_driver $driver]} {
+      puts "clock slew: [get_full_name $net] split at [$driver getName]"
+    }
+  }
+}
 repair_clock_tree_slew $eco_clock_slew_target 0
 foreach clock [all_clocks] {
   balance_port_registers [get_name $clock] $port_arrival_target
