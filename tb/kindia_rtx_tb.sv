@@ -398,9 +398,6 @@ module kindia_rtx_tb;
       "idle":     run_idle();
       "model":    run_model();
       "timeout":  run_timeout();
-      "timeout_high":  run_timeout_high();
-      "limit_lowered": run_limit_lowered();
-      "scan_disable":  run_scan_disable();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     scores_final();

@@ -710,6 +710,8 @@ task automatic run_replay();
   dests.push_back(100);
   probe(dests);
   check_counters();
+
+  limit_lowered();
 endtask
 
 // Every slice to one destination, SACK bursts and samples
@@ -1210,6 +1212,9 @@ task automatic run_timeout();
   quiesce();
   probe('{dests[0], dests[5]});
   check_counters();
+
+  timeout_high();
+  scan_disable();
 endtask
 
 // Slice 0 with a full window, no feedback and a timeout near the top of its range. Every packet
@@ -1276,9 +1281,10 @@ task automatic timeout_full_window(input int timeout);
   quiesce();
 endtask
 
-task automatic run_timeout_high();
-  if (watchdog_limit < 1400000)
-    watchdog_limit = 1400000;
+task automatic timeout_high();
+  if (watchdog_limit < cycle + 1000000)
+    watchdog_limit = cycle + 1000000;
+  sample_poll_on = 0;
   set_all_slices(1, 0);
   settle_config();
   timeout_full_window(4095);
@@ -1294,7 +1300,7 @@ endtask
 
 // Three packets a slice at retry count 3 under limit 7, then the limit lowered to 1. The next loss
 // of each must end in one failed report at retry 3, and no later copy may go out.
-task automatic run_limit_lowered();
+task automatic limit_lowered();
   int psn [4][3];
   int replays, failed, wrapped;
   longint start;
@@ -1366,17 +1372,24 @@ task automatic run_limit_lowered();
   check_counters();
 endtask
 
-// Slice 3 under its reset configuration with one packet out. The scan is disabled and the timeout
+// Slice 3 under its reset configuration, written again, with one packet out. The scan is disabled and the timeout
 // set to 1 in frames close enough that the core can take both in one word. A read that the scan
 // made just before must not be pushed, so the packet, far from its deadline under timeout 128, is
 // never replayed. The gap between frames and the start of the writes against the packet's send
 // are swept, since only some phases put the read one cycle before the word is taken.
-task automatic run_scan_disable();
+task automatic scan_disable();
   bit [127:0] word;
   longint at;
   int psn, trials, replayed;
-  if (watchdog_limit < 1000000)
-    watchdog_limit = 1000000;
+  if (watchdog_limit < cycle + 900000)
+    watchdog_limit = cycle + 900000;
+  sample_poll_on = 0;
+  ring_write(4, 1, 0);
+  ring_write(4, 2, 8'h80);
+  ring_write(4, 3, 0);
+  ring_write(4, 4, 3);
+  ring_write(4, 1, 1);
+  settle_config();
   respond_mode = RESPOND_NONE;
   tx_collected.delete();
   trials = 0;

@@ -11,7 +11,7 @@ models=$(ls tb/models/*.v 2>/dev/null)
 cells=${FLOW_HOME:?FLOW_HOME not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 period=${BENCH_PERIOD_NS:-1.25}
 seed=${BENCH_SEED:-1}
-tests=${*:-"workload latency resets window replay incast hotrow ring random idle model timeout timeout_high limit_lowered scan_disable"}
+tests=${*:-"workload latency resets window replay incast hotrow ring random idle model timeout"}
 
 mkdir -p "$build"
 verilator --binary --timing -j 4 --top-module kindia_rtx_tb -Wno-fatal -Wno-lint -Wno-style \
