@@ -1343,7 +1343,10 @@ watchdog in every run.
      - repeated NACKs, a NACK racing a timeout, a SACK in each cycle of a
        replay of one PSN, a late NACK for an older copy, a repeated NACK
        whose entry read meets the first replay in each of the four op slots
-       of slice 0, the retry limit and the failed report, a full replay queue
+       of slice 0, the retry limit and the failed report, a full replay
+       queue, and three packets a slice NACKed to retry 3 under a limit of 7
+       with the limit then set to 1, so that the next loss of each ends in
+       one failed report at retry 3
    * - ``test=incast``
      - every slice to one destination with SACK bursts and samples: rate,
        window progress, and accepted samples changing later selections
@@ -1362,20 +1365,13 @@ watchdog in every run.
      - directed vectors from the reference model
    * - ``test=timeout``
      - timeout replays, and a new PSN never replayed from the previous
-       packet's entry
-   * - ``test=timeout_high``
-     - slice 0 with a full window and no feedback at timeouts of 4,095,
-       4,094, 4,088 and 6: every packet replayed within 4,352 cycles of its
-       deadline (the 4,096 allowed before it is queued, and 256 for the
-       replay queue)
-   * - ``test=limit_lowered``
-     - three packets a slice NACKed to retry 3 under a limit of 7, then the
-       limit set to 1: the next loss of each ends in one failed report at
-       retry 3, with no further replay
-   * - ``test=scan_disable``
-     - slice 3's scan disabled and its timeout set to 1 in frames that the
-       core takes as one word, swept over four frame gaps and 64 phases
-       against the packet's send: no timeout replay
+       packet's entry. Then slice 0 with a full window and no feedback at
+       timeouts of 4,095, 4,094, 4,088 and 6, every packet replayed within
+       4,352 cycles of its deadline (the 4,096 allowed before it is queued,
+       and 256 for the replay queue). Last, slice 3's scan disabled and its
+       timeout set to 1 in frames that the core takes as one word, over four
+       frame gaps and 64 phases against the packet's send, with no timeout
+       replay
 
 ``signoff`` is the sign-off tool. It runs these on the RTL and on the
 netlists, with coverage and mutants, and makes the equivalence, crossing,
