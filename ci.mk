@@ -56,7 +56,7 @@ ci-equiv-retire:
 	$(call ci_step,equiv-retire,tests/equiv/retire/run.sh $(CI)/equiv_retire && \
 		! tests/equiv/retire/run.sh $(CI)/equiv_retire_bad tests/equiv/retire/bad_retire.v)
 
-# Slice mutants 23 and 101 against the real count unit, and a bad copy
+# Slice mutants 23 and 102 against the real count unit, and a bad copy
 ci-equiv-count-pend:
 	$(call ci_step,equiv-count-pend,tests/equiv/count_pend/run.sh $(CI)/equiv_count_pend mut && \
 		tests/equiv/count_pend/run.sh $(CI)/equiv_count_pend_bad bad)

@@ -1,6 +1,7 @@
 #!/bin/bash
-# Proves the slice's surviving mutants 23 and 101 equivalent: a miter of the
-# count unit against a copy whose bank-1 op_on_pend drops its
+# Proves the slice's surviving mutants 23 and 102 (as signoff draws them on
+# the current RTL) equivalent: a miter of the count unit against a copy whose
+# bank-1 op_on_pend drops its
 # 'pend_valid | capture' term, proved for all time by abc pdr from a start of
 # zeros. SRAMs are cut out with shared read data, and their pins are compared
 # only where they can change the memory. With 'bad' the copy also drops bank
