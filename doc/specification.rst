@@ -1365,13 +1365,12 @@ watchdog in every run.
      - directed vectors from the reference model
    * - ``test=timeout``
      - timeout replays, and a new PSN never replayed from the previous
-       packet's entry. Then slice 0 with a full window and no feedback at
-       timeouts of 4,095, 4,094, 4,088 and 6, every packet replayed within
-       4,352 cycles of its deadline (the 4,096 allowed before it is queued,
-       and 256 for the replay queue). Last, slice 3's scan disabled and its
-       timeout set to 1 in frames that the core takes as one word, over four
-       frame gaps and 64 phases against the packet's send, with no timeout
-       replay
+       packet's entry. Then slice 0 with a full window and no feedback at a
+       timeout of 4,095, every packet replayed within 4,352 cycles of its
+       deadline (the 4,096 allowed before it is queued, and 256 for the
+       replay queue). Last, slice 3's scan disabled and its timeout set to 1
+       in frames that the core takes as one word, over two frame gaps and 16
+       phases against the packet's send, with no timeout replay
 
 ``signoff`` is the sign-off tool. It runs these on the RTL and on the
 netlists, with coverage and mutants, and makes the equivalence, crossing,

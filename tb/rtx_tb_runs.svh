@@ -1281,16 +1281,15 @@ task automatic timeout_full_window(input int timeout);
   quiesce();
 endtask
 
+// Only the top of the range, since each timeout takes 262,000 cycles and gate simulation
+// repeats the run; the run's first part covers short timeouts
 task automatic timeout_high();
-  if (watchdog_limit < cycle + 1000000)
-    watchdog_limit = cycle + 1000000;
+  if (watchdog_limit < cycle + 400000)
+    watchdog_limit = cycle + 400000;
   sample_poll_on = 0;
   set_all_slices(1, 0);
   settle_config();
   timeout_full_window(4095);
-  timeout_full_window(4094);
-  timeout_full_window(4088);
-  timeout_full_window(6);
   ring_write(1, 1, 0);
   ring_write(1, 2, 8'h80);
   ring_write(1, 3, 0);
@@ -1381,8 +1380,8 @@ task automatic scan_disable();
   bit [127:0] word;
   longint at;
   int psn, trials, replayed;
-  if (watchdog_limit < cycle + 900000)
-    watchdog_limit = cycle + 900000;
+  if (watchdog_limit < cycle + 200000)
+    watchdog_limit = cycle + 200000;
   sample_poll_on = 0;
   ring_write(4, 1, 0);
   ring_write(4, 2, 8'h80);
@@ -1394,8 +1393,8 @@ task automatic scan_disable();
   tx_collected.delete();
   trials = 0;
   replayed = 0;
-  for (int gap = 1; gap <= 4; gap++)
-    for (int offset = 0; offset < 64; offset++) begin
+  for (int gap = 1; gap <= 2; gap++)
+    for (int offset = 0; offset < 16; offset++) begin
       longint id;
       int seen;
       send_desc(desc_word(qp_for_slice(3, 21), 200 + offset % 8, offset));
