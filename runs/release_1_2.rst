@@ -1,12 +1,15 @@
 Release 1.2 (in progress)
 =========================
 
-Release 1.2 is one revision of the physical design, with no RTL change. It
-puts a clock-path slew limit on both levels' trees, cuts hold buffers where
-they start, and balances the top's tree against the slices' clock arrival.
-Its first step was a testbench fix, made alone and committed before any
-layout run of the release. This record grows with the release; the release
-run is not made yet.
+Release 1.2 began as one revision of the physical design: a clock-path
+slew limit on both levels' trees, fewer hold buffers, and the top's tree
+balanced against the slices' clock arrival, with a testbench fix made
+alone before any layout run. Three faults in the slice's timeout and
+replay logic were then found at the ports, and the release carries their
+repairs (section The slice repairs), with the peak-load workload's samples
+changed so that power and IR are measured with the response bus
+switching. Trials 8 and 9 are the layouts of that RTL. This record grows
+with the release; the release run is not made yet.
 
 The testbench's dropped-sample rule
 -----------------------------------
@@ -684,3 +687,164 @@ DRT-1231 at one pin, left 7 markers on 4 nets in its second route round,
 and was routing every net again in a session of its own when this record
 was written, so trial 7 has no final layout, flat timing or sign-off
 figures here.
+
+The slice repairs
+-----------------
+
+Three faults were shown at the block's ports at ``WINDOW`` 512, each with a
+failing input, and each is mended in commit 21819d0:
+
+- **Timeouts near 4,095 never fired.** The scan took a PSN's age as
+  ``now - sent`` on 12-bit send times (units of 64 cycles), so a PSN was
+  eligible only while its age lay between ``timeout`` and 4,095, a span of
+  4,096 - ``timeout`` units. The scan visits a PSN about once in
+  ``WINDOW`` cycles when idle, so above about 4,064 units a visit could
+  step over the whole span and the packet was never replayed. Send times
+  are now 13 bits (entry bits 18:6, the retry count moves to 5:3, the
+  slice's time counter is 19 bits), so an entry stays expired for at least
+  4,097 units at any ``timeout``.
+- **A lowered retry limit let a packet run on.** The replay engine failed
+  a packet only when its count equalled ``retry_limit``, so after the
+  limit was written below a packet's count the packet was replayed until
+  its 3-bit count wrapped. It now fails at or above the limit.
+- **A scan read made before the enable fell was pushed with the new
+  timeout.** The enable gated only the scan's reads, and an entry read one
+  cycle before the core took ``control`` = 0 and ``timeout`` = 1 in one word
+  was judged two cycles later against the new timeout and pushed. Nothing
+  that the scan has read acts once the enable is 0: no push is offered, the
+  held push and the reads in flight are dropped, and the walk goes back to
+  the oldest PSN not yet judged.
+
+The testbench gained a sequence for each, written by an author other than
+the RTL's from the failing inputs, and the score model, the reference
+model and both Murphi models now fail a packet at or above the limit in
+force. Sign-off allows a bench twelve runs, so the sequences end existing
+runs: the lowered limit ends ``test=replay``, and the high timeout (4,095
+on a full window of slice 0) and the scan disable (slice 3, two frame gaps
+by 16 phases) end ``test=timeout``. Gate simulation repeats every run from
+four starts on two netlists, and the first version of these sequences
+(timeouts of 4,095, 4,094, 4,088 and 6, and 256 scan-disable trials, 1.5
+million cycles in all) kept the slice's gate simulation running past nine
+minutes, so they were cut to 4,095 alone and 32 trials. On the released
+RTL (``BENCH_RTL`` set to commit cb3c73e's ``rtl/``) both runs fail (the
+figures below are from the longer version)::
+
+    replay     FAIL    0.7 s
+        BENCH FAIL: replay cycle 93394: tx kind 1 slice 0 psn 336 dest 150 retry 4 path 0: retry beyond the retry limit
+    timeout    FAIL    8.4 s
+        BENCH FAIL: timeout cycle 335235: timeout 4095: 399 of 512 packets never replayed, 4756 cycles after the last deadline
+        BENCH FAIL: timeout cycle 606587: timeout 4094: 354 of 512 packets never replayed, 4756 cycles after the last deadline
+        BENCH FAIL: timeout cycle 892107: gap 1 offset 1: psn 2357 replayed after the scan was disabled
+
+On the repaired RTL every run passes at seed 1 (12 of 12, ``test=timeout``
+11.3 s), ``test=random`` passes on seeds 1 to 24, and ``make model`` passes
+(4,039,092 states in 62 s and 262,084 in 140 s). As separate runs before
+they were folded in, the high-timeout sequence replayed every packet at
+4,095 within 405 cycles of its deadline and the lowered-limit sequence
+gave 36 replays and 12 failed reports, none at retry 0. Only ``WINDOW`` 512
+was simulated. The ``enable`` term of the scan's ``expired`` is redundant
+with the gates behind it (the hold register and the walk give way to the
+enable first, and the push is gated), so the top's mutant 91, which holds
+it at 1, survives; that follows from reading the code and is not proved.
+
+The peak-load workload
+----------------------
+
+``test=workload`` sent samples with an RTT of 0 to 3 and no ECN mark under
+a ``gain`` of 2 and an ``rtt_shift`` of 0, so the EWMA step was 0, every
+score stayed 0 and every path-table answer was 128 zero bits: the response
+bus, the slices' response registers and the score operands of the path
+sums never switched, and the block's peak-load power and both IR figures
+were below peak by an unmeasured amount. The run now sets ``rtt_shift`` to
+4, sends RTTs over 0 to 4,095 (qualities 0 to 255) with an ECN mark on
+10% of samples, at the same mix and rate, and sets known scores (gain 0,
+samples six cycles apart) before its closing probe, so that check stays
+exact. ``FIGURE scored_answers`` counts the answers that carried a nonzero
+score: 12,730 of 12,730 at seed 1 (0 before). A probe outside the
+repository counted 666,753 response-bus bit toggles in the window (52.4 a
+cycle; 0 before). ``make rate`` still reads 800.0 Mpps on seeds 1 to 12.
+
+Sign-off's power had no window, so it averaged the whole run, drain and
+probe included. Both levels' ``[power]`` now take the steady state that the
+run prints (``workload_start_ns`` to ``workload_end_ns``, 4,704.4 to
+20,616.9 ns), as the own idle-power and IR-map checks already did.
+
+Trial 8
+-------
+
+The layouts of commit 21819d0 (the repaired RTL) from a clean clone with an
+empty build folder: ``make NUM_THREADS=8 gds rtx_slice-views`` and ``make
+NUM_THREADS=8 handoff``, 15:50 to 17:23. Then ``make NUM_THREADS=8
+signoff`` on commit 863646c in the same clone and build folder, which
+rebuilt no stage (the later commits change the testbench, documents,
+sign-off's power window and the top's committed models only), ran both
+``signoff`` runs and the own checks, 17:25 to 18:30.
+
+The slice's stages took 43 minutes and the top's 47. The top's tree stage
+left its ``core_clk`` groups within -28.7 to +35.1 ps of the mean on
+placement estimates, and on the routed database (before the ECO, read with
+its extracted parasitics) every group stood within +45.4 ps: the late
+groups at the spine's ends of trials 6 and 7 did not appear. The ECO's
+first round left the port registers within 34.3 ps of the mean.
+
+.. list-table:: Sign-off of trial 8 (``make signoff``)
+   :header-rows: 1
+
+   * - level
+     - verdict
+   * - rtx_slice
+     - SIGNOFF FAIL rtx_slice (not signed off): 28 passed; failed: record
+   * - kindia_rtx
+     - SIGNOFF FAIL kindia_rtx (not signed off): 29 passed; failed: levels,
+       record
+
+``record`` failed on the new figures (slice power 33.06 mW against
+30.90 recorded, wire 289,534 um against 282,331, and the new
+``bench_scored_answers``; top power 151.76 mW against 139.44), and the
+top's ``levels`` on the slice's failed report. The slice's rows were
+renewed by ``signoff run --record`` on the same build (5957c5f). The top's
+``rebuilt`` passed against the models committed from this trial's hand-off
+(863646c). This run's bench had the first twelve runs without the repairs'
+sequences, which were folded in after it.
+
+Own checks: scan shift, four-state reset, flat timing (setup +13.9 ps at
+SS, hold +3.1 ps at FF), SLVT share (0.5%), clock skew (every register of
+both levels within 62.5 ps of its mean at SS, TT and FF), utilization,
+idle power (10.9%) and the IR map (VDD 1.25%, VSS 1.17%) passed. The clock
+slew check failed at the top::
+
+    clock_slew:   clkbuf_group_72/A 87.4 > 85 (core_clk)
+    clock_slew:   clkbuf_group_57/A 87.4 > 85 (core_clk)
+    clock_slew:   clkbuf_group_205/A 87.0 > 85 (core_clk)
+    clock_slew: FAIL 6 clock pins over the limit, worst kindia_rtx.func SS clkbuf_group_72/A 87.4 > 85 (core_clk)
+
+All three are inputs of group buffers on ``clknet_1_0_0_core_clk``, which
+a BUFx16f, the largest clock buffer, drives to 11 loads up to 37 um away at
+the spine's centre. The tree stage had them within its 65 ps target on
+placement estimates; the ECO read them at 87.4 ps on the extracted routes
+but could only size a tree driver on a routed database, so it left them.
+Commit edfdaaf lets the ECO's first round split such a driver as it
+already split slow leaf drivers: a copy beside the far half of its loads,
+on the same input net, so the second round reads the split nets
+extracted. The split is made in ``flow/eco.tcl``, so the tree stage's
+inputs, and with them both levels' trees, stay as they were.
+
+Trial 9
+-------
+
+Trial 8's build folder copied (its sign-off and own-check folders left
+out) into a clean clone of commit edfdaaf, then ``make NUM_THREADS=8 gds
+rtx_slice-views`` and ``make NUM_THREADS=8 handoff``, 18:25 to 18:47. The
+slice's ECO rounds ran again and gave a database identical to trial 8's
+(the same ``eco.odb``, byte for byte), so its views and the top's stages up
+to routing were not rebuilt; the top's ECO rounds and final stages ran
+again. The first round split ``clkbuf_1_0_0_core_clk``, and the second
+round read no tree pin over 80 ps on the extracted routes (worst
+``clkbuf_4_2_0__14642_/A`` at 75.2 ps) and the port registers within
+31.1 ps of the mean. The two rounds added 1,057 and 29 hold buffers. The
+flow's final report reads setup +18.8 ps and hold +6.2 ps at the top.
+
+Sign-off and own checks on commit dc75810 in the same clone (the
+testbench with the repairs' sequences, and the top models from this
+trial's hand-off): ``signoff run`` of the slice, ``signoff run --record``
+of the top, then ``make own-checks``.
