@@ -184,13 +184,13 @@ Clocks
 Every clock-tree pin inside the block, buffers, gates and register pins
 alike, is held to 85 ps of transition at SS by the block's constraints
 (``set_max_transition -clock_path``), so the chip's clock at ``core_clk``
-and ``ring_clk`` should arrive within that as well. In trial 6 of release
-1.2 (Release 1.2, section Trial 6) the slowest tree pin read 84.7 ps at SS.
+and ``ring_clk`` should arrive within that as well. In trial 9 of release
+1.2 (Release 1.2, section Trial 9) the slowest tree pin read 75.2 ps at SS.
 The clock latency inside the block, which the timing models carry in
-their arcs, read (sign-off's clock-arrival figure for the top) 622 ps at
-SS, 469 ps at TT and 384 ps at FF on ``core_clk``, and 388, 293 and
-240 ps on ``ring_clk``; read flat, the slices' registers stand 19 to 28 ps
-before the top's own at SS.
+their arcs, read (sign-off's clock-arrival figure for the top) 597 ps at
+SS, 453 ps at TT and 372 ps at FF on ``core_clk``, and 376, 284 and
+232 ps on ``ring_clk``. Read flat on trial 6, the slices' registers stood
+19 to 28 ps before the top's own at SS; that was not measured again.
 
 The two clocks are asynchronous, and the block needs no phase relation
 between them. Every path between them ends in a two-flop synchronizer or in
@@ -410,13 +410,12 @@ The timing models are made from the functional constraints without
 ``set_driving_cell``, so the chip applies its own drivers. In the hand-off
 constraints each budget names the register at the mean clock arrival as its
 reference pin. ``make handoff`` builds the views of both levels, and
-release 1.1's release run and release 1.2's trial 6 both ran it. The top's
-committed timing models in ``views/`` are trial 6's (Release 1.2, section
-Trial 6). The flow has changed since, so they match a build of that trial's
-commit, cf44a0a, and not yet one of the current flow. The committed abstract
-is the one that both of those runs built, since each found it equal to its
-own, and the outline, pin, obstruction and supply figures in these notes are
-read from it.
+release 1.1's release run and release 1.2's trials ran it. The top's
+committed timing models in ``views/`` are trial 9's (Release 1.2, section
+Trial 9), the layouts of the current RTL and flow. The committed abstract
+is the one that release 1.1's run and every trial since built, since each
+found it equal to its own, and the outline, pin, obstruction and supply
+figures in these notes are read from it.
 
 Power figures
 -------------
@@ -476,7 +475,8 @@ commit 5452375 in which both levels are signed off (SIGNOFF PASS and
 ``signoff run --release`` at both). Release 1.1 changes the slice's start
 rule, and its ports, pins, budgets and grid are those of release 1.0. The
 top's committed abstract is that run's, and its committed timing models are
-those of release 1.2's trial 6 (section Hand-off views). One behaviour at
+those of release 1.2's trial 9 (section Hand-off views), whose RTL carries
+the slice repairs of release 1.2 and is not yet released. One behaviour at
 ``tx_out`` is new: a slice that catches up can send descriptors faster than
 one in four cycles, and one slice's descriptors can leave in consecutive
 cycles, which the interface document already allows.

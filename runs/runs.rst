@@ -669,3 +669,25 @@ unless the row says global route.
      - pass (signoff drc, both levels)
      - slice 38,596 cells, 3,068 hold buffers; top 24,822 cells, 6,269 hold buffers
      - release_1_2.rst
+   * - release 1.2 trial 8
+     - 21819d0 layouts (clean clone, empty build folder), make signoff on 863646c
+     - both
+     - GDS, hand-off, sign-off, own checks
+     - slice +13.9, top +17.8 (signoff); flat +13.9
+     - 0
+     - slice +5.0, top +6.9 at FF (signoff); flat +3.1 at FF
+     - 0 (signoff routing)
+     - pass (signoff drc, both levels)
+     - slice 38,900 cells, 3,065 hold buffers; top 24,029 cells, 5,445 hold buffers
+     - release_1_2.rst
+   * - release 1.2 trial 9
+     - edfdaaf layouts on trial 8's build folder (the top's ECO rounds run again), sign-off on a6d2d84
+     - both
+     - GDS, hand-off, sign-off, own checks
+     - slice +13.9, top +23.3 (signoff); flat +13.9
+     - 0
+     - slice +5.0, top +6.2 at FF (signoff); flat +2.4 at FF
+     - 0 (signoff routing)
+     - pass (signoff drc, both levels)
+     - slice 38,900 cells, 3,065 hold buffers; top 24,010 cells, 5,423 hold buffers
+     - release_1_2.rst
