@@ -288,25 +288,25 @@ through the netlist.
      - ``core_clk``
      - 4,011
      - odd
-     - release 1.2, trial 8
+     - release 1.2, trial 9
    * - 1
      - spine
      - ``ring_clk``
      - 141
      - odd
-     - release 1.2, trial 8
+     - release 1.2, trial 9
    * - 2, 4, 6, 8
      - ``u_slice0`` to ``u_slice3``
      - ``core_clk``
      - 5,305 each
      - odd
-     - release 1.2, trial 8
+     - release 1.2, trial 9
    * - 3, 5, 7, 9
      - ``u_slice0`` to ``u_slice3``
      - ``ring_clk``
      - 209 each
      - odd
-     - release 1.2, trial 8
+     - release 1.2, trial 9
 
 The longest chain takes 5,305 shift cycles, 53.05 us at 100 MHz, to load.
 
