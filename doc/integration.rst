@@ -421,36 +421,29 @@ Power figures
 -------------
 
 These come from the ``signoff`` power check on ``test=workload`` at TT
-(peak load, every root clock gate held open). Top route 3 and slice route 3
-are the latest measured runs. The SRAM figures are estimates.
+(peak load, every root clock gate held open, over the run's steady state),
+and from the own idle-power and IR-map checks, all on release 1.2's trial 9
+(Release 1.2, section Trial 9). The SRAM figures are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-     - run
    * - block at peak load
-     - 136.7 mW, 195 mA per rail at 0.7 V
-     - top route 3
+     - 151.8 mW, 217 mA per rail at 0.7 V
    * - each slice
-     - 30.7 mW
-     - slice route 3
+     - 33.1 mW
    * - spine, with the path-table SRAMs
-     - 14.0 mW
-     - top route 3
-   * - block at idle
-     - not yet measured
-     -
+     - 19.5 mW
+   * - standard cells at idle against full load
+     - 5.59 mW against 51.23 mW (10.9%)
    * - static drop at peak, top share (1.9%)
-     - 2.27% VDD, 2.13% VSS
-     - top route 3
+     - 1.78% VDD, 1.73% VSS
    * - static drop at peak, slice share (0.5%)
-     - 1.51% VDD, 1.51% VSS
-     - slice route 3
-   * - IR map at 1.25 x peak load
-     - not yet measured
-     -
+     - 0.427% VDD, 0.383% VSS
+   * - IR map at 1.25 x peak load, spine's worst node
+     - 1.26% VDD, 1.23% VSS
 
 What the block needs from the chip
 ----------------------------------

@@ -281,9 +281,11 @@ slice's worst drop sits there.
 
 Release 1.1 changes only when a slice starts its operations, not how many
 it starts over a long stretch, so the peak load and its currents stay as
-above. Its release run read 30.6 mW for the slice and 137.1 mW for the
-block on the same workload, and IR drops of 0.405% in the slice and 1.53%
-at the top, within their shares (release 1.1 record).
+above. Release 1.2's workload moves the path scores, so the response bus
+and the path sums switch, and sign-off takes its power over the workload's
+steady state alone. Trial 9 of release 1.2 read 33.1 mW for the slice and
+151.8 mW for the block that way, and IR drops of 0.427% in the slice and
+1.78% at the top, within their shares (Release 1.2, section Trial 9).
 
 The limit is 3% per rail at 1.25 times peak load. Static drop is linear in
 current, so that is 2.4% at the peak-load workload, which is the power at
@@ -490,9 +492,9 @@ solves each rail at both levels and draws the maps. Note that it gives each
 SRAM the per-macro estimate alone, while the ``signoff`` ir check adds the
 estimate to the Liberty's power, so the two will not read the same current.
 
-On release 1.1's release run the check read, at 1.25 x peak with every
-clock gate open (release 1.0's release run read 1.96% and 2.13% at the
-spine's worst node):
+On release 1.2's trial 9 the check read, at 1.25 x peak with every clock
+gate open (release 1.1's release run read 1.22% and 1.32% at the spine's
+worst node, with every path score at 0):
 
 .. list-table::
    :header-rows: 1
@@ -504,22 +506,22 @@ spine's worst node):
      - spine's worst node
      - verdict (limit 3%)
    * - VDD
-     - 0.25%
-     - 0.71%
-     - 0.96%
-     - 1.22%
+     - 0.26%
+     - 0.94%
+     - 1.20%
+     - 1.26%
      - pass
    * - VSS
-     - 0.23%
-     - 0.77%
-     - 0.99%
-     - 1.32%
+     - 0.24%
+     - 0.90%
+     - 1.14%
+     - 1.23%
      - pass
 
-The spine's worst node plus the slice's worst reads 1.93% (VDD) and 2.09%
+The spine's worst node plus the slice's worst reads 2.20% (VDD) and 2.13%
 (VSS). The check prints that sum and does not judge it, since the two
 points lie on different paths.
 
 ``runs/kindia_rtx_ir_VDD.png`` and ``runs/kindia_rtx_ir_VSS.png`` are the
 top's maps on M1, and ``runs/rtx_slice_ir_VDD.png`` and
-``runs/rtx_slice_ir_VSS.png`` the slice's (release 1.1's release run).
+``runs/rtx_slice_ir_VSS.png`` the slice's (release 1.2's trial 9).

@@ -12,75 +12,84 @@ one transmit descriptor per cycle when every slice has work.
 
 The routed slice is `runs/rtx_slice_routed.png`, and the IR maps of both
 rails at both levels at 1.25 times peak load are `runs/*_ir_*.png`, all from
-release 1.1's release run.
+release 1.2's trial 9.
 
 Release 1.1 is commit 5452375, and it is signed off. One `make
 NUM_THREADS=8 signoff` of that commit in a clean clone with an empty build
 folder gave SIGNOFF PASS at both levels, and every own check passed;
 `signoff run --release` then passed at both levels (`runs/release_1_1.rst`).
-Its one change from release 1.0 is the slice's start rule: a start
-allowance that lets a slice make up starts that a late path-quality answer
-cost, made for release 1.0's only open item, the transmit rate (799.6
-against 800 Mpps). Main has moved on since: the testbench follows the
-interface's dropped-sample rule (commit 5bcded4), and the constraints and
-the clock-tree stage of both levels carry release 1.2's work, which has not
-closed yet (What is open). The RTL is release 1.1's, and release 1.1 still
-builds from its own commit.
+Release 1.1 still builds from its own commit.
+
+Main carries release 1.2, which is not released yet (`runs/release_1_2.rst`).
+It repairs three faults of the slice's timeout and replay logic (commit
+21819d0): a timeout near 4,095 that never fired, a lowered retry limit that
+let a packet run on until its count wrapped, and a timeout push made after
+the scan was disabled. The testbench runs a sequence for each, which fails
+on release 1.1's RTL. The peak-load workload's samples now move the path
+scores, so power and IR are measured with the response bus switching, and
+sign-off takes power over the workload's steady state. The constraints limit
+clock-path slew to 85 ps, and both levels' trees are built to it. The
+figures below are trial 9's, the layouts of that RTL and flow, signed off at
+both levels; release 1.2 is declared only after a clean release run (one
+`make signoff` of main in a clean clone with an empty build folder, and
+`signoff run --release` at both levels).
 
 The rate of 800 Mpps holds on the testbench's peak-load workload, in which
 the slices send to shared destination rows. With each row given to one
-slice it measures 774 to 794 Mpps (What is open, first item).
+slice it measures 778 to 791 Mpps (What is open, first item).
 
 ## Targets and results
 
-Every figure below comes from release 1.1's release run: one `make
-NUM_THREADS=8 signoff` of commit 5452375 in a clean clone with an empty
-build folder, which builds both levels to GDS, the hand-off views, a whole
-`signoff run` at each level and the own checks. Slack is at SS for setup
-and at SS and FF for hold, with 5% OCV derates and the SDC's uncertainty,
-on extracted parasitics, as `signoff` reads it. Release 1.0's figures are
-in `runs/release_1_0.rst` and `runs/closure_run.rst`, and the two releases
-side by side in `runs/release_1_1.rst`.
+Every figure below comes from release 1.2's trial 9, not from a release
+run: the layouts of commit edfdaaf (`make NUM_THREADS=8 gds rtx_slice-views`
+and `make handoff`, on trial 8's build folder with the stages whose inputs
+changed run again), signed off on commit a6d2d84 with the testbench that
+carries the repairs' sequences: `signoff run` of the slice, `signoff run
+--record` of the top, and `make own-checks` (`runs/release_1_2.rst`,
+section Trial 9). Slack is at SS for setup and at SS and FF for hold, with
+5% OCV derates and the SDC's uncertainty, on extracted parasitics, as
+`signoff` reads it. Release 1.1's figures are in `runs/release_1_1.rst`,
+and trial 9 beside them in `runs/release_1_2.rst`.
 
-| target | limit | measured (release run) | source | status |
+| target | limit | measured (trial 9) | source | status |
 | --- | --- | --- | --- | --- |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` SIGNOFF PASS | `signoff run` | met |
-| slice setup slack at SS | no negative slack | +6.9 ps | signoff slack | met |
-| slice hold slack at SS and FF | no negative slack | +4.8 ps at FF, +6.2 ps at SS | signoff slack | met |
-| slice clock-pin slew at TT | at most 60 ps | 33.8 ps | signoff clocks | met |
-| slice port-register skew | within 62.5 ps of the mean | 38.9 ps at SS (37.3 at TT, 34.8 at FF) | signoff clocks | met |
-| slice data slew | at most 320 ps | 255 ps | signoff electrical | met |
-| slice IR drop at peak load | at most 0.5% (the slice's share) | 0.405% VDD, 0.401% VSS | signoff ir | met |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` not run | `signoff run` | met on a trial |
+| slice setup slack at SS | no negative slack | +13.9 ps | signoff slack | met |
+| slice hold slack at SS and FF | no negative slack | +5.0 ps at FF, +11.9 ps at SS | signoff slack | met |
+| slice clock-pin slew at TT | at most 60 ps | 26.2 ps | signoff clocks | met |
+| slice port-register skew | within 62.5 ps of the mean | 28.3 ps at SS (26.1 at TT, 23.4 at FF) | signoff clocks | met |
+| slice data slew | at most 320 ps | 252 ps | signoff electrical | met |
+| slice IR drop at peak load | at most 0.5% (the slice's share) | 0.427% VDD, 0.383% VSS | signoff ir | met |
 | slice DRC, LVS, routing | clean | pass, 0 router markers | signoff drc, lvs, routing | met |
 | slice die area | at most 18,000 um2 | 17,646 um2 | signoff goals | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed; `--release` SIGNOFF PASS | `signoff run` | met |
-| top setup slack at SS | no negative slack | +29.2 ps | signoff slack | met |
-| top hold slack at SS and FF | no negative slack | +16.6 ps at FF, +30.4 ps at SS | signoff slack | met |
-| top clock-pin slew at TT | at most 60 ps | 39.5 ps | signoff clocks | met |
-| top port-register skew | within 62.5 ps of the mean | 42.2 ps at FF (33.8 at SS, 37.8 at TT) | signoff clocks | met |
-| top data slew | at most 320 ps | 256 ps | signoff electrical | met |
-| top IR drop at peak load | at most 1.9% (the top's share) | 1.50% VDD, 1.53% VSS | signoff ir | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (`--record`, so `record` not judged); `--release` not run | `signoff run` | met on a trial |
+| top setup slack at SS | no negative slack | +23.3 ps | signoff slack | met |
+| top hold slack at SS and FF | no negative slack | +6.2 ps at FF, +19.9 ps at SS | signoff slack | met |
+| top clock-pin slew at TT | at most 60 ps | 44.4 ps | signoff clocks | met |
+| top port-register skew | within 62.5 ps of the mean | 30.4 ps at SS (27.2 at TT, 25.2 at FF) | signoff clocks | met |
+| top data slew | at most 320 ps | 246 ps | signoff electrical | met |
+| top IR drop at peak load | at most 1.9% (the top's share) | 1.78% VDD, 1.73% VSS | signoff ir | met |
 | top DRC, LVS, routing | no class beyond a stock block's | pass, 0 router markers | signoff drc, lvs, routing | met |
 | top die area | at most 91,000 um2 | 88,993 um2 | signoff goals | met |
-| top views | committed `views/` equal the built ones | equal (LEF, Liberty at SS, TT, FF) | signoff rebuilt | met |
-| sustained transmit rate, peak-load workload | at least 800 Mpps | 800.0 Mpps at seed 1; 800.0 on seeds 1 to 24 with no idle `tx_out` cycle (`make rate`) | signoff goals (bench) | met on the workload; 774 to 794 with no row shared (What is open) |
+| top views | committed `views/` equal the built ones | equal (LEF, Liberty at SS, TT, FF; committed from this trial, dc75810) | signoff rebuilt | met |
+| sustained transmit rate, peak-load workload | at least 800 Mpps | 800.0 Mpps at seed 1; 800.0 on seeds 1 to 12 with no idle `tx_out` cycle (`make rate`) | signoff goals (bench) | met on the workload; 778 to 791 with no row shared (What is open) |
 | descriptor to transmit latency | at most 16 cycles | 14 | signoff bench | met |
 | NACK to replay latency | at most 22 cycles | 17 | signoff bench | met |
-| power on the peak-load workload | (figure) | slice 30.6 mW, block 137.1 mW (SRAMs an estimate) | signoff power | measured |
-| IR drop at 1.25 times peak, every clock gate open | at most 3% per rail | VDD 1.22%, VSS 1.32% (the spine's worst node); bumps to slice pins plus slice 0.96% and 0.99% | own check | met |
-| idle standard-cell power | at most 15% of full load | 4.44 mW, 9.8% of the 45.45 mW full load (standard cells, TT) | own check | met |
+| power on the peak-load workload | (figure) | slice 33.1 mW, block 151.8 mW, over the workload's steady state with the response bus switching (SRAMs an estimate) | signoff power | measured |
+| IR drop at 1.25 times peak, every clock gate open | at most 3% per rail | VDD 1.26%, VSS 1.23% (the spine's worst node); bumps to slice pins plus slice 1.20% and 1.14% | own check | met |
+| idle standard-cell power | at most 15% of full load | 5.59 mW, 10.9% of the 51.23 mW full load (standard cells, TT) | own check | met |
 | scan shift through every chain | every bit out as sent | 12 chains | own check | met |
 | four-state reset | no control output unknown after reset | none unknown, both levels | own check | met |
-| flat timing across the hierarchy | no negative slack | setup +8.5 ps at SS, hold +3.5 ps at FF, both modes | own check | met |
-| clock-tree slew, every pin of both trees, each mode at SS, TT and FF | none set: no SDC limits clock-path slew, so the check reads and judges nothing | register and macro clock pins at most 45.4 ps; buffer, inverter and gate pins up to 167.8 ps | own check | figures only, nothing judged (What is open) |
-| clock skew at every register (our bound) | within 62.5 ps of the mean | every register of both levels within it at SS, TT and FF (flat block at SS: -54.8 to +56.2 ps) | own check | met |
+| flat timing across the hierarchy | no negative slack | setup +13.9 ps at SS, hold +2.4 ps at FF (+19.6 at SS), both modes | own check | met |
+| clock-tree slew, every pin of both trees, each mode at SS, TT and FF | at most 85 ps (the constraints' clock-path limit) | worst 75.2 ps at the top (`clkbuf_4_2_0__14642_/A`, SS), 64.2 ps in the slice; 282,474 pin readings in 4 modes x 3 corners | own check | met |
+| clock skew at every register (our bound) | within 62.5 ps of the mean | every register of both levels within it at SS, TT and FF (flat block at SS: -35.8 to +44.9 ps) | own check | met |
 | SLVT share | at most 28% | 0.5% | own check | met |
-| testbench, both levels | every run passes | every run passes | signoff bench | met |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30, 18 of 20; top 26 of 30, 19 of 20 by the locked testbench (`--release`), 27 of 30 (1 proved equivalent) and 20 of 20 with `tests/mutants` | signoff mutants | met; survivors listed in `runs/release_1_0.rst` |
+| testbench, both levels | every run passes | every run passes, with the repairs' sequences in `test=replay` and `test=timeout` | signoff bench | met |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30, 18 of 20; top 27 of 30, 19 of 20 | signoff mutants | met; survivors listed in What is open |
 | RTL coverage | 90% of lines and of branches | 100% at both levels | signoff coverage | met |
-| Murphi models | no error, under 5 minutes each | both pass (80 s and 157 s) | `make model`, commit 20bf209 | met |
-| slice cells | at most 75,000 in signoff's size check (50,000 planned, estimate 25,000) | 32,244 synthesized, 40,336 placed | signoff size, `scripts/cell_breakdown.tcl` | under the ceiling, 29% over the estimate |
-| top's own cells | at most 39,000 in signoff's size check (26,000 planned, estimate 13,000) | 15,456 synthesized, 25,081 placed | signoff size, `scripts/cell_breakdown.tcl` | under the ceiling, 19% over the estimate |
+| Murphi models | no error, under 5 minutes each | both pass (62 s and 140 s) | `make model` on the at-or-above retry rule | met |
+| slice cells | at most 75,000 in signoff's size check (50,000 planned, estimate 25,000) | 32,479 synthesized, 38,900 placed | signoff size, `scripts/cell_breakdown.tcl` | under the ceiling, 30% over the estimate |
+| top's own cells | at most 39,000 in signoff's size check (26,000 planned, estimate 13,000) | 15,456 synthesized, 24,010 placed | signoff size, `scripts/cell_breakdown.tcl` | under the ceiling, 19% over the estimate |
 
 The planned size, as corrected at trial synthesis: `WINDOW` is 512, at the
 bottom of its range, so the block has 30 SRAM macros (in each slice six
@@ -94,71 +103,54 @@ plan at 1,024.
   grants a window to score-fill reservations and gets about as many back
   from shared answers. The probe `tests/shared_rows` (`make shared-rows`,
   in CI) runs the workload with each destination row given to one slice:
-  774.3 to 793.8 Mpps on seeds 1 to 12 with a sample on every feedback
-  message, 785.6 to 797.5 with the workload's own samples. With shared rows
-  and a sample on every message, seed 8 reads 798.6. The requirement's 800
+  777.6 to 790.9 Mpps on seeds 1 to 12 with a sample on every feedback
+  message, 787.7 to 796.3 with the workload's own samples. With shared rows
+  and a sample on every message it reads 799.9 to 800.0. The requirement's 800
   Mpps therefore holds on the testbench's workload, not for every traffic
   mix that the interface allows. The fix is a score fill that never takes
   a cycle from a waiting request, or a second answer path; neither is in
-  release 1.1.
+  release 1.2.
 - The Murphi pipeline model runs the start allowance at 12 cycles, not the
   RTL's 20. A copy at 20 passed once, with 526,372 states in 295 s, too
   near the five-minute limit for `make model` to run it.
-- Release 1.2 is in progress on main (`runs/release_1_2.rst`) and is not
-  released: the figures above are release 1.1's, built by its own commit.
-  Main's constraints limit clock-path slew to 85 ps at every tree pin
-  (specification, section Clock trees), which release 1.1's layouts do not
-  meet (164.4 ps in the slice, `runs/clock_measure.rst`). Trial 6, one
-  `make NUM_THREADS=8 signoff` of commit cf44a0a from a clean clone with an
-  empty build folder, met it at both levels (own clock-slew check PASS,
-  worst tree pin 84.7 ps at SS). The slice read SIGNOFF PASS (29 checks;
-  setup +13.3 ps, hold +5.1 ps, IR 0.419%) and `--release` passed; the top
-  failed only `rebuilt` against release 1.1's committed models (30 checks
-  passed; setup +28.9 ps, hold +5.7 ps, IR 1.52%), and `--release` passed
-  once trial 6's models were committed (3d27dc4). Two own checks failed
-  at the top, so trial 6 is not a release: flat timing, hold -9.6 ps at FF
-  on `tx_out_ready` into the port register `tx_sent[3]`, clocked 53 ps
-  after the top's mean; and clock skew, 235 top registers beyond 62.5 ps
-  of the mean at SS (worst +136.1 ps, the path table's response
-  registers). Both come from the top's tree: groups at the two ends of the
-  spine sit below long chains of slew buffers, and the group balance,
-  which can only delay early groups to the mean, leaves them late.
-  Commit da120f1 balances the port registers again after the last group
-  shifts (tree stage: 76 moved up, 41 branched, worst 57.5 ps, hold +13.4
-  ps against -7.7), but on trial 7's routed top (the top alone, from the
-  tree stage) they read 74.5 ps late again, and eight tree pins read over
-  80 ps before the ECO (worst 91.1 ps); trial 7 had no final layout at this
-  record. The late groups at the spine's ends remain the cause to fix (aim
-  the centre at the ends, or shorter chains).
-  The committed top models are trial 6's, so they match a build of
-  cf44a0a, not yet of the current flow: the release run needs a new trial
-  of the top, its models committed, then the clean run.
+- Release 1.2 is not declared. Trial 9 is a trial, not the release run:
+  its build folder was trial 8's with the stages whose inputs changed run
+  again, and its sign-off ran step by step (`runs/release_1_2.rst`,
+  sections Trial 8 and Trial 9). The release run is one clean `make
+  NUM_THREADS=8 signoff` of main from an empty build folder, which should
+  rebuild trial 9 exactly (both levels' stages repeat at a fixed thread
+  count, and trial 9's slice ECO repeated trial 8's byte for byte), and
+  `signoff run --release` at both levels.
 - Hold buffers: 6,713 at the top and 4,902 in each slice in release 1.1;
-  release 1.2 aims at half of each (3,350 and 2,450). Trial 6 reads 6,269
-  at the top and 3,068 in the slice (`scripts/cell_breakdown.tcl`). Three
-  attempts at the slice are recorded: balanced trees and SRAM branches
-  (trial 1), routed-stage changes (trial 2), and input registers clocked
-  early, which moved none of 645 registers because the paths that they
-  launch lack the hold slack to pay for it. What remains in the slice is
-  the input ports' budget (1,365 buffers: a minimum input delay of 0
-  counted from the mean arrival, with no common clock path) and scan hops
-  (712). At the top the largest classes are scan hops (1,716), the slices'
-  outputs (1,093), register to register (921) and input ports (906). The
-  top's ECO keeps its 15 ps hold margin only on the 1,797 registers that
-  the slices' outputs load, and 3 ps elsewhere.
-- The hierarchy's clock offset (item 5 of release 1.2): on trial 6's
-  routed top, read flat, the top's own `core_clk` registers stand 24.2 ps
-  after the slices' mean at SS and the flat reference 17.8 ps before the
-  top's mean (target 5 ps); `ring_clk`: reference 6.7 ps after the top's
+  release 1.2 aims at half of each (3,350 and 2,450) and misses both:
+  trial 9 reads 5,423 at the top and 3,065 in the slice
+  (`scripts/cell_breakdown.tcl`). Three attempts at the slice are recorded:
+  balanced trees and SRAM branches (trial 1), routed-stage changes (trial
+  2), and input registers clocked early, which moved none of 645 registers
+  because the paths that they launch lack the hold slack to pay for it.
+  What remains in the slice is the input ports' budget (1,298 buffers in
+  trial 9: a minimum input delay of 0 counted from the mean arrival, with
+  no common clock path) and scan hops (754). At the top the largest
+  classes are scan hops (1,728), the slices' outputs (1,219), input ports
+  (1,049) and register to register (597). The top's ECO keeps its 15 ps
+  hold margin only on the registers that the slices' outputs load, and
+  3 ps elsewhere.
+- The hierarchy's clock offset (item 5 of release 1.2), not measured
+  again since trial 6: on trial 6's routed top, read flat, the top's own
+  `core_clk` registers stand 24.2 ps after the slices' mean at SS and the
+  flat reference 17.8 ps before the top's mean (target 5 ps); `ring_clk`: reference 6.7 ps after the top's
   mean. The tree stage had aimed the slices 7 ps early and ended 1.5 ps
   from that aim, so routing moved the top's tree 15.7 ps later (trial 1:
   2.5 ps the other way); the aim is not changed on one reading. The
   top's clock wires are estimated at M5's resistance (the slice's at M3's),
   since its tree stage does not converge under the M3 estimate.
-- Surviving mutants: slice 6, 97 (and 23, 101, proved equivalent), top 10,
-  13 and 17, each with its reason in `runs/release_1_0.rst`. On 1.1's RTL
-  the locked bench also misses top mutants 6 and 97, which
-  `tests/mutants` catches (`runs/release_1_1.rst`).
+- Surviving mutants on the repaired RTL: slice 6 and 97 (and 23 and 102,
+  proved equivalent by `tests/equiv/count_pend`), top 10, 13 and 17, each
+  with its reason in `runs/release_1_0.rst`, and top 91 (control), which
+  holds the scan's enable at 1 in `expired`. The gates behind that term
+  (the held push and the walk give way to the enable first, and the push
+  is gated) make it redundant, so no test at the ports can catch it; that
+  is read from the code, not proved.
 
 ## Runs
 
@@ -195,6 +187,13 @@ selections every other cycle, four cycles apart on one destination. Its
 reason, the lost cycles counted by cause before and after, the review and
 the model are in `runs/release_1_1.rst`, the specification (section Start
 allowance and selection) and `doc/design_review.rst` (C1 to C10).
+
+Release 1.2 changes the slice's timeout scan, time counter and replay
+engine (commit 21819d0): 13-bit send times (entry bits 18:6, the retry
+count at 5:3), a failed report at or above the retry limit, and a scan that
+acts on nothing it has read once its enable falls. The three faults, their
+failing inputs and the bench's sequences for them are in
+`runs/release_1_2.rst` (section The slice repairs).
 
 ## Documents
 
