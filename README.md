@@ -53,7 +53,7 @@ and trial 9 beside them in `runs/release_1_2.rst`.
 
 | target | limit | measured (trial 9) | source | status |
 | --- | --- | --- | --- | --- |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` not run | `signoff run` | met on a trial |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` on trial 9's build SIGNOFF PASS | `signoff run` | met on a trial |
 | slice setup slack at SS | no negative slack | +13.9 ps | signoff slack | met |
 | slice hold slack at SS and FF | no negative slack | +5.0 ps at FF, +11.9 ps at SS | signoff slack | met |
 | slice clock-pin slew at TT | at most 60 ps | 26.2 ps | signoff clocks | met |
@@ -62,7 +62,7 @@ and trial 9 beside them in `runs/release_1_2.rst`.
 | slice IR drop at peak load | at most 0.5% (the slice's share) | 0.427% VDD, 0.383% VSS | signoff ir | met |
 | slice DRC, LVS, routing | clean | pass, 0 router markers | signoff drc, lvs, routing | met |
 | slice die area | at most 18,000 um2 | 17,646 um2 | signoff goals | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (`--record`, so `record` not judged); `--release` not run | `signoff run` | met on a trial |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (`--record`, so `record` not judged); `--release` on trial 9's build SIGNOFF PASS, 31 checks passed | `signoff run` | met on a trial |
 | top setup slack at SS | no negative slack | +23.3 ps | signoff slack | met |
 | top hold slack at SS and FF | no negative slack | +6.2 ps at FF, +19.9 ps at SS | signoff slack | met |
 | top clock-pin slew at TT | at most 60 ps | 44.4 ps | signoff clocks | met |
