@@ -6,7 +6,7 @@ TOP_NETLIST := build/kindia_rtx/synth.v
 BENCH_CHECKS := lock,design,bench,mutants,coverage
 EARLY_CHECKS := lock sdc constrained exceptions
 
-CI_STEPS := files floorplan-case equiv-retire equiv-count-pend rate shared-rows count-row window-bench rtx_slice-bench kindia_rtx-bench rtx_slice-gpl kindia_rtx-synth \
+CI_STEPS := files floorplan-case equiv-retire equiv-count-pend rate shared-rows count-row window-bench window-timeout rtx_slice-bench kindia_rtx-bench rtx_slice-gpl kindia_rtx-synth \
 	rtx_slice-early kindia_rtx-early rtx_slice-floorplan kindia_rtx-floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -76,6 +76,10 @@ ci-count-row:
 # Ports-only bench of the send window and the timeout scan under steady feedback
 ci-window-bench:
 	$(call ci_step,window-bench,env MUTANTS_BUILD=$(CI)/window_bench tests/mutants/run.sh)
+
+# Timeout scan with the slices built at WINDOW 512, 1024 and 2048, checked at the ports
+ci-window-timeout:
+	$(call ci_step,window-timeout,env WINDOW_TIMEOUT_BUILD=$(CI)/window_timeout tests/window_timeout/run.sh)
 
 # Sources and bench, at both levels
 ci-rtx_slice-bench ci-kindia_rtx-bench: ci-%-bench:

@@ -216,7 +216,7 @@ place from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off of the sources, testbench, coverage and mutants at both levels, the rate and shared-rows probes, the count-table and send-window benches, the slice through global placement, early sign-off of both levels, and the floorplan checks |
+| `make ci` | the test command: sign-off of the sources, testbench, coverage and mutants at both levels, the rate and shared-rows probes, the count-table and send-window benches, the timeout scan at WINDOW 512, 1024 and 2048 (`tests/window_timeout`), the slice through global placement, early sign-off of both levels, and the floorplan checks |
 | `make bench` | every testbench run on the RTL (`BENCH_SEED=n tb/run.sh` for another seed) |
 | `make model` | the Murphi models (not in CI) |
 | `make rate` | the workload on seeds 1 to 12 through a probe around the locked testbench: lost transmit cycles by cause, and a failure unless every seed reads 800.0 Mpps (in CI) |
