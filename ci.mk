@@ -6,7 +6,7 @@ TOP_NETLIST := build/kindia_rtx/synth.v
 BENCH_CHECKS := lock,design,bench,mutants,coverage
 EARLY_CHECKS := lock sdc constrained exceptions
 
-CI_STEPS := files floorplan-case equiv-retire equiv-count-pend rate shared-rows count-row window-bench rtx_slice-bench kindia_rtx-bench rtx_slice-gpl kindia_rtx-synth \
+CI_STEPS := files floorplan-case equiv-retire equiv-count-pend equiv-scan-enable rate shared-rows count-row window-bench rtx_slice-bench kindia_rtx-bench rtx_slice-gpl kindia_rtx-synth \
 	rtx_slice-early kindia_rtx-early rtx_slice-floorplan kindia_rtx-floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -60,6 +60,11 @@ ci-equiv-retire:
 ci-equiv-count-pend:
 	$(call ci_step,equiv-count-pend,tests/equiv/count_pend/run.sh $(CI)/equiv_count_pend mut && \
 		tests/equiv/count_pend/run.sh $(CI)/equiv_count_pend_bad bad)
+
+# Top mutant 91 (scan enable in 'expired') through the window to the replay units, and bad copies
+ci-equiv-scan-enable:
+	$(call ci_step,equiv-scan-enable,(tests/equiv/scan_enable/run.sh $(CI)/equiv_scan_enable mut && \
+		tests/equiv/scan_enable/run.sh $(CI)/equiv_scan_enable_bad bad))
 
 # Sustained rate on twelve workload seeds, with lost cycles by cause
 ci-rate:
