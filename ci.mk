@@ -53,13 +53,13 @@ ci-files:
 
 # Retire stage's grouped search against the linear one, and its bad case
 ci-equiv-retire:
-	$(call ci_step,equiv-retire,tests/equiv/retire/run.sh $(CI)/equiv_retire && \
-		! tests/equiv/retire/run.sh $(CI)/equiv_retire_bad tests/equiv/retire/bad_retire.v)
+	$(call ci_step,equiv-retire,(tests/equiv/retire/run.sh $(CI)/equiv_retire && \
+		! tests/equiv/retire/run.sh $(CI)/equiv_retire_bad tests/equiv/retire/bad_retire.v))
 
 # Slice mutants 23 and 102 against the real count unit, and a bad copy
 ci-equiv-count-pend:
-	$(call ci_step,equiv-count-pend,tests/equiv/count_pend/run.sh $(CI)/equiv_count_pend mut && \
-		tests/equiv/count_pend/run.sh $(CI)/equiv_count_pend_bad bad)
+	$(call ci_step,equiv-count-pend,(tests/equiv/count_pend/run.sh $(CI)/equiv_count_pend mut && \
+		tests/equiv/count_pend/run.sh $(CI)/equiv_count_pend_bad bad))
 
 # Top mutant 91 (scan enable in 'expired') through the window to the replay units, and bad copies
 ci-equiv-scan-enable:
