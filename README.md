@@ -147,10 +147,17 @@ plan at 1,024.
 - Surviving mutants on the repaired RTL: slice 6 and 97 (and 23 and 102,
   proved equivalent by `tests/equiv/count_pend`), top 10, 13 and 17, each
   with its reason in `runs/release_1_0.rst`, and top 91 (control), which
-  holds the scan's enable at 1 in `expired`. The gates behind that term
-  (the held push and the walk give way to the enable first, and the push
-  is gated) make it redundant, so no test at the ports can catch it; that
-  is read from the code, not proved.
+  holds the scan's enable at 1 in `expired`. `tests/equiv/scan_enable`
+  proves 91 equivalent at the slice core's ports, with the registers that
+  may differ starting at zero (`runs/release_1_2.rst`, section The slice
+  repairs). Sign-off's mutants check still counts 23, 102 and 91 as
+  survivors.
+- The bench checks the timeout scan at `WINDOW` 512 alone. The probe
+  `tests/window_timeout` (in CI) checks it at 512, 1,024 and 2,048 on full
+  windows with no other traffic, at seven timeouts. With so little traffic
+  it passes release 1.1's RTL at 4,088 and 512, a case that failed under
+  heavier traffic, so a scan slowed by traffic is not covered at that
+  timeout.
 
 ## Runs
 
@@ -216,7 +223,7 @@ place from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off of the sources, testbench, coverage and mutants at both levels, the rate and shared-rows probes, the count-table and send-window benches, the timeout scan at WINDOW 512, 1024 and 2048 (`tests/window_timeout`), the slice through global placement, early sign-off of both levels, and the floorplan checks |
+| `make ci` | the test command: sign-off of the sources, testbench, coverage and mutants at both levels, the equivalence proofs in `tests/equiv`, the rate and shared-rows probes, the count-table and send-window benches, the timeout scan at WINDOW 512, 1024 and 2048 (`tests/window_timeout`), the slice through global placement, early sign-off of both levels, and the floorplan checks |
 | `make bench` | every testbench run on the RTL (`BENCH_SEED=n tb/run.sh` for another seed) |
 | `make model` | the Murphi models (not in CI) |
 | `make rate` | the workload on seeds 1 to 12 through a probe around the locked testbench: lost transmit cycles by cause, and a failure unless every seed reads 800.0 Mpps (in CI) |
