@@ -84,7 +84,9 @@ records and the specification's model-checking results).
        and the gate.
      - ``test=resets`` from idle, mid-traffic and a random start, and its
        gate-level run on the final netlist
-     - fixed, ``test=resets`` passes; gate-level runs from random starts not yet run
+     - fixed, ``test=resets`` passes, also on the synthesized and final
+       netlists from three random starts and from all ones (sign-off's gate
+       simulation, release 1.2's release run)
    * - R7
      - In shift the root enable flop loads chain data, and a 0 closes the
        gate while ungated flops keep shifting. Yosys ties every ICG's SE
@@ -95,7 +97,8 @@ records and the specification's model-checking results).
        constraints.
      - scan shift simulation through every chain, CI floorplan and scan
        check
-     - fixed, shift simulation passes on the routed slice; the final top not yet run
+     - fixed, shift simulation passes through every chain of the final
+       slice and top (release 1.2's release run)
    * - R8
      - The timeout scan and a repeated NACK both queue one PSN. Both replays
        decrement path 3 and add to two new paths, so one count wraps and
@@ -134,7 +137,8 @@ records and the specification's model-checking results).
        was not taken, because it breaks the count bank's budget on a hot row.
      - ``test=workload`` (``FIGURE tx_mpps``), ``test=random``
        (``FIGURE random_mpps``)
-     - open: 799.6 Mpps against 800 (see A1)
+     - fixed in release 1.1 (see A1): 800.0 Mpps on the workload, seeds 1
+       to 12 (``make rate``)
    * - R12
      - The cell ceiling is twice each level's estimate, and the size check
        allows 1.5 times that, three times the estimate in all.
@@ -153,7 +157,8 @@ records and the specification's model-checking results).
        see S6). The IR budget is split 1.9% at the top and 0.5% in a
        partition, and M8 and M9 are sized for the bump spacing.
      - ``signoff`` ir at both levels, ``test=workload``
-     - open: power and ir not yet run
+     - fixed, ``signoff`` ir passes at both levels on ``test=workload``
+       (1.78% at the top, 0.427% in the slice, release 1.2's release run)
    * - S1
      - Intake gives PSN 1024 row 0, which still holds long-retired PSN 0.
        Before PSN 1024's entry is written, the timeout scan reads the row and
@@ -214,7 +219,8 @@ records and the specification's model-checking results).
      - The override opens the root gates only. Fine gates follow their
        enables in the peak workload.
      - ``test=workload`` on the final netlist, ``signoff`` power and ir
-     - fixed, power and ir not yet run
+     - fixed, ``signoff`` power and ir pass at both levels on
+       ``test=workload`` (release 1.2's release run)
 
 Review of the steering and credit change
 ----------------------------------------
@@ -264,7 +270,8 @@ no part in the change worked cases through it in the same way.
        slack (placement 2). A shallower structure (per-slice queues with an
        age matrix) is the fix if routing takes the margin.
      - placement and routing of the top
-     - open, met at placement
+     - settled without the fix: the routed top meets setup (+23.3 ps at
+       SS, release 1.2's release run)
    * - A3
      - A run of more than about 20 replays on one slice while its
        descriptors keep arriving fills the steering buffer, and the other
@@ -401,8 +408,8 @@ order, the bank budgets over a long stretch and the resets showed no fault.
        not allow, and a second answer path is a port change. The
        specification states the dependence on shared rows.
      - ``tests/shared_rows`` measures it on the testbench's workload with
-       each row given to one slice: 774.3 to 793.8 Mpps on seeds 1 to 12
-       with a sample on every feedback message, 785.6 to 797.5 with the
+       each row given to one slice: 777.6 to 790.9 Mpps on seeds 1 to 12
+       with a sample on every feedback message, 787.7 to 796.3 with the
        workload's own samples
      - open, measured
    * - C2

@@ -883,11 +883,10 @@ rests on those shared answers. Traffic in which the slices never share a
 destination row gets none. The probe ``tests/shared_rows`` (``make
 shared-rows``) runs the testbench's workload with each of its 48 rows given
 to one slice. With a sample on every feedback message (about 0.97 accepted
-in four cycles) it reads 774.3 to 793.8 Mpps on seeds 1 to 12, and with the
-workload's own samples 785.6 to 797.5. Every idle ``tx_out`` cycle in those
-runs matches a bus cycle lost to a reserved bank. With shared rows and a
-sample on every message it reads 800.0 on 11 of the 12 seeds and 798.6 at
-seed 8. Removing the loss needs a fill that never takes a cycle from a waiting head
+in four cycles) it reads 777.6 to 790.9 Mpps on seeds 1 to 12, and with the
+workload's own samples 787.7 to 796.3. In every run the idle ``tx_out``
+cycles match the bus cycles lost to a reserved bank to within five. With
+shared rows and a sample on every message it reads 799.9 to 800.0. Removing the loss needs a fill that never takes a cycle from a waiting head
 or a second answer path, and neither is in this release. With the
 allowance, the workload reads 800.0 Mpps on seeds 1 to 24 with no idle
 ``tx_out`` cycle in the window, and random QP hashes give 747 to 784 Mpps on
