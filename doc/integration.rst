@@ -184,13 +184,14 @@ Clocks
 Every clock-tree pin inside the block, buffers, gates and register pins
 alike, is held to 85 ps of transition at SS by the block's constraints
 (``set_max_transition -clock_path``), so the chip's clock at ``core_clk``
-and ``ring_clk`` should arrive within that as well. In trial 9 of release
-1.2 (Release 1.2, section Trial 9) the slowest tree pin read 75.2 ps at SS.
+and ``ring_clk`` should arrive within that as well. In release 1.2's
+release run (Release 1.2, section The release run) the slowest tree pin
+read 75.2 ps at SS.
 The clock latency inside the block, which the timing models carry in
 their arcs, read (sign-off's clock-arrival figure for the top) 597 ps at
 SS, 453 ps at TT and 372 ps at FF on ``core_clk``, and 376, 284 and
-232 ps on ``ring_clk``. Read flat on trial 6, the slices' registers stood
-19 to 28 ps before the top's own at SS; that was not measured again.
+232 ps on ``ring_clk``. Read flat on the release run, the slices'
+registers stood 2.9 to 10.3 ps before the top's own at SS.
 
 The two clocks are asynchronous, and the block needs no phase relation
 between them. Every path between them ends in a two-flop synchronizer or in
@@ -288,25 +289,25 @@ through the netlist.
      - ``core_clk``
      - 4,011
      - odd
-     - release 1.2, trial 9
+     - release 1.2, release run
    * - 1
      - spine
      - ``ring_clk``
      - 141
      - odd
-     - release 1.2, trial 9
+     - release 1.2, release run
    * - 2, 4, 6, 8
      - ``u_slice0`` to ``u_slice3``
      - ``core_clk``
      - 5,305 each
      - odd
-     - release 1.2, trial 9
+     - release 1.2, release run
    * - 3, 5, 7, 9
      - ``u_slice0`` to ``u_slice3``
      - ``ring_clk``
      - 209 each
      - odd
-     - release 1.2, trial 9
+     - release 1.2, release run
 
 The longest chain takes 5,305 shift cycles, 53.05 us at 100 MHz, to load.
 
@@ -410,11 +411,11 @@ The timing models are made from the functional constraints without
 ``set_driving_cell``, so the chip applies its own drivers. In the hand-off
 constraints each budget names the register at the mean clock arrival as its
 reference pin. ``make handoff`` builds the views of both levels, and
-release 1.1's release run and release 1.2's trials ran it. The top's
-committed timing models in ``views/`` are trial 9's (Release 1.2, section
-Trial 9), the layouts of the current RTL and flow. The committed abstract
-is the one that release 1.1's run and every trial since built, since each
-found it equal to its own, and the outline, pin, obstruction and supply
+the release runs of releases 1.1 and 1.2 ran it. The top's committed
+timing models in ``views/`` were made on release 1.2's trial 9, and the
+release run rebuilt them unchanged (Release 1.2, section The release run).
+The committed abstract is the one that release 1.1's run and every run
+since built, since each found it equal to its own, and the outline, pin, obstruction and supply
 figures in these notes are read from it.
 
 Power figures
@@ -422,8 +423,9 @@ Power figures
 
 These come from the ``signoff`` power check on ``test=workload`` at TT
 (peak load, every root clock gate held open, over the run's steady state),
-and from the own idle-power and IR-map checks, all on release 1.2's trial 9
-(Release 1.2, section Trial 9). The SRAM figures are estimates.
+and from the own idle-power and IR-map checks, all on release 1.2's
+release run (Release 1.2, section The release run). The SRAM figures are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -463,20 +465,21 @@ What the block needs from the chip
 Open items
 ----------
 
-The layouts to integrate are those of release 1.1, one clean run of
-commit 5452375 in which both levels are signed off (SIGNOFF PASS and
-``signoff run --release`` at both). Release 1.1 changes the slice's start
-rule, and its ports, pins, budgets and grid are those of release 1.0. The
-top's committed abstract is that run's, and its committed timing models are
-those of release 1.2's trial 9 (section Hand-off views), whose RTL carries
-the slice repairs of release 1.2 and is not yet released. One behaviour at
-``tx_out`` is new: a slice that catches up can send descriptors faster than
+The layouts to integrate are those of release 1.2, one clean run of
+commit 064d14a in which both levels are signed off (SIGNOFF PASS and
+``signoff run --release`` at both). Release 1.2 repairs the slice's
+timeout scan and replay engine and rebuilds both levels' clock trees, and
+its abstract is that of release 1.1 (section Hand-off views). A packet is
+now reported failed once its retry count is at or above ``retry_limit``,
+and the timeout scan pushes nothing once its enable is cleared, as the
+interface document says. One behaviour at ``tx_out``, new in release 1.1,
+remains: a slice that catches up can send descriptors faster than
 one in four cycles, and one slice's descriptors can leave in consecutive
 cycles, which the interface document already allows.
 
 The block reaches 800 Mpps on the testbench's peak-load workload, in which
 the four slices send to a shared set of 48 destinations. When no
 destination is sent to by two slices, the path-quality answers are never
-shared and the block gives 774 to 794 Mpps on the same load (design review
+shared and the block gives 778 to 791 Mpps on the same load (design review
 C1, ``make shared-rows``). Only the shared case has been measured at the
 full rate.

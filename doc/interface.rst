@@ -692,8 +692,8 @@ are 1, every clock runs at 100 MHz, and each chain shifts from its
 ``scan_in`` bit to its ``scan_out`` bit. Chain flops are ASAP7 SDFH cells,
 whose QN output inverts the data at each stage, so a chain with an odd
 number of flops delivers every bit inverted. The lengths below come from the
-chain lists of the final stage of both levels in release 1.2's trial 9,
-which trace each chain through the netlist. Every chain has an odd length.
+chain lists of the final stage of both levels in release 1.2's release
+run, which trace each chain through the netlist. Every chain has an odd length.
 
 .. list-table::
    :header-rows: 1

@@ -283,9 +283,10 @@ Release 1.1 changes only when a slice starts its operations, not how many
 it starts over a long stretch, so the peak load and its currents stay as
 above. Release 1.2's workload moves the path scores, so the response bus
 and the path sums switch, and sign-off takes its power over the workload's
-steady state alone. Trial 9 of release 1.2 read 33.1 mW for the slice and
-151.8 mW for the block that way, and IR drops of 0.427% in the slice and
-1.78% at the top, within their shares (Release 1.2, section Trial 9).
+steady state alone. Release 1.2's release run read 33.1 mW for the slice
+and 151.8 mW for the block that way, and IR drops of 0.427% in the slice
+and 1.78% at the top, within their shares (Release 1.2, section The
+release run).
 
 The limit is 3% per rail at 1.25 times peak load. Static drop is linear in
 current, so that is 2.4% at the peak-load workload, which is the power at
@@ -492,7 +493,7 @@ solves each rail at both levels and draws the maps. Note that it gives each
 SRAM the per-macro estimate alone, while the ``signoff`` ir check adds the
 estimate to the Liberty's power, so the two will not read the same current.
 
-On release 1.2's trial 9 the check read, at 1.25 x peak with every clock
+On release 1.2's release run the check read, at 1.25 x peak with every clock
 gate open (release 1.1's release run read 1.22% and 1.32% at the spine's
 worst node, with every path score at 0):
 
@@ -524,4 +525,4 @@ points lie on different paths.
 
 ``runs/kindia_rtx_ir_VDD.png`` and ``runs/kindia_rtx_ir_VSS.png`` are the
 top's maps on M1, and ``runs/rtx_slice_ir_VDD.png`` and
-``runs/rtx_slice_ir_VSS.png`` the slice's (release 1.2's trial 9).
+``runs/rtx_slice_ir_VSS.png`` the slice's (release 1.2's release run).

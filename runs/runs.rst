@@ -691,3 +691,14 @@ unless the row says global route.
      - pass (signoff drc, both levels)
      - slice 38,900 cells, 3,065 hold buffers; top 24,010 cells, 5,423 hold buffers
      - release_1_2.rst
+   * - release 1.2 release run
+     - 064d14a, clean clone, empty build folder, make signoff, then signoff run --release
+     - both
+     - GDS, hand-off, sign-off (slice 29 passed, top 31 passed), own checks, --release SIGNOFF PASS at both levels; every database equal to trial 9's
+     - slice +13.9, top +23.3 (signoff); flat +13.9
+     - 0
+     - slice +5.0, top +6.2 at FF (signoff); flat +2.4 at FF
+     - 0 (signoff routing)
+     - pass (signoff drc, both levels)
+     - slice 38,900 cells, 3,065 hold buffers; top 24,010 cells, 5,423 hold buffers
+     - release_1_2.rst

@@ -12,27 +12,25 @@ one transmit descriptor per cycle when every slice has work.
 
 The routed slice is `runs/rtx_slice_routed.png`, and the IR maps of both
 rails at both levels at 1.25 times peak load are `runs/*_ir_*.png`, all from
-release 1.2's trial 9.
+release 1.2's release run.
 
-Release 1.1 is commit 5452375, and it is signed off. One `make
+Release 1.2 is commit 064d14a, and it is signed off. One `make
 NUM_THREADS=8 signoff` of that commit in a clean clone with an empty build
 folder gave SIGNOFF PASS at both levels, and every own check passed;
-`signoff run --release` then passed at both levels (`runs/release_1_1.rst`).
-Release 1.1 still builds from its own commit.
+`signoff run --release` then passed at both levels (`runs/release_1_2.rst`,
+section The release run). Release 1.1 (commit 5452375) still builds from
+its own commit.
 
-Main carries release 1.2, which is not released yet (`runs/release_1_2.rst`).
-It repairs three faults of the slice's timeout and replay logic (commit
-21819d0): a timeout near 4,095 that never fired, a lowered retry limit that
-let a packet run on until its count wrapped, and a timeout push made after
-the scan was disabled. The testbench runs a sequence for each, which fails
-on release 1.1's RTL. The peak-load workload's samples now move the path
-scores, so power and IR are measured with the response bus switching, and
-sign-off takes power over the workload's steady state. The constraints limit
-clock-path slew to 85 ps, and both levels' trees are built to it. The
-figures below are trial 9's, the layouts of that RTL and flow, signed off at
-both levels; release 1.2 is declared only after a clean release run (one
-`make signoff` of main in a clean clone with an empty build folder, and
-`signoff run --release` at both levels).
+Release 1.2 repairs three faults of the slice's timeout and replay logic
+(commit 21819d0): a timeout near 4,095 that never fired, a lowered retry
+limit that let a packet run on until its count wrapped, and a timeout push
+made after the scan was disabled. The testbench runs a sequence for each,
+which fails on release 1.1's RTL, and a probe checks the timeout scan at
+`WINDOW` 512, 1,024 and 2,048. The peak-load workload's samples now move
+the path scores, so power and IR are measured with the response bus
+switching, and sign-off takes power over the workload's steady state. The
+constraints limit clock-path slew to 85 ps, and both levels' trees are
+built to it.
 
 The rate of 800 Mpps holds on the testbench's peak-load workload, in which
 the slices send to shared destination rows. With each row given to one
@@ -40,20 +38,17 @@ slice it measures 778 to 791 Mpps (What is open, first item).
 
 ## Targets and results
 
-Every figure below comes from release 1.2's trial 9, not from a release
-run: the layouts of commit edfdaaf (`make NUM_THREADS=8 gds rtx_slice-views`
-and `make handoff`, on trial 8's build folder with the stages whose inputs
-changed run again), signed off on commit a6d2d84 with the testbench that
-carries the repairs' sequences: `signoff run` of the slice, `signoff run
---record` of the top, and `make own-checks` (`runs/release_1_2.rst`,
-section Trial 9). Slack is at SS for setup and at SS and FF for hold, with
-5% OCV derates and the SDC's uncertainty, on extracted parasitics, as
-`signoff` reads it. Release 1.1's figures are in `runs/release_1_1.rst`,
-and trial 9 beside them in `runs/release_1_2.rst`.
+Every figure below comes from release 1.2's release run on commit 064d14a
+(`make NUM_THREADS=8 signoff` from an empty build folder, then `signoff run
+--release` at both levels; `runs/release_1_2.rst`, section The release
+run), whose layouts and sign-off figures equal those of trial 9. Slack is
+at SS for setup and at SS and FF for hold, with 5% OCV derates and the
+SDC's uncertainty, on extracted parasitics, as `signoff` reads it. Release
+1.1's figures are in `runs/release_1_1.rst`.
 
-| target | limit | measured (trial 9) | source | status |
+| target | limit | measured (release run) | source | status |
 | --- | --- | --- | --- | --- |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` on trial 9's build SIGNOFF PASS | `signoff run` | met on a trial |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` SIGNOFF PASS | `signoff run` | met |
 | slice setup slack at SS | no negative slack | +13.9 ps | signoff slack | met |
 | slice hold slack at SS and FF | no negative slack | +5.0 ps at FF, +11.9 ps at SS | signoff slack | met |
 | slice clock-pin slew at TT | at most 60 ps | 26.2 ps | signoff clocks | met |
@@ -62,7 +57,7 @@ and trial 9 beside them in `runs/release_1_2.rst`.
 | slice IR drop at peak load | at most 0.5% (the slice's share) | 0.427% VDD, 0.383% VSS | signoff ir | met |
 | slice DRC, LVS, routing | clean | pass, 0 router markers | signoff drc, lvs, routing | met |
 | slice die area | at most 18,000 um2 | 17,646 um2 | signoff goals | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (`--record`, so `record` not judged); `--release` on trial 9's build SIGNOFF PASS, 31 checks passed | `signoff run` | met on a trial |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed; `--release` SIGNOFF PASS, 31 checks passed | `signoff run` | met |
 | top setup slack at SS | no negative slack | +23.3 ps | signoff slack | met |
 | top hold slack at SS and FF | no negative slack | +6.2 ps at FF, +19.9 ps at SS | signoff slack | met |
 | top clock-pin slew at TT | at most 60 ps | 44.4 ps | signoff clocks | met |
@@ -71,7 +66,7 @@ and trial 9 beside them in `runs/release_1_2.rst`.
 | top IR drop at peak load | at most 1.9% (the top's share) | 1.78% VDD, 1.73% VSS | signoff ir | met |
 | top DRC, LVS, routing | no class beyond a stock block's | pass, 0 router markers | signoff drc, lvs, routing | met |
 | top die area | at most 91,000 um2 | 88,993 um2 | signoff goals | met |
-| top views | committed `views/` equal the built ones | equal (LEF, Liberty at SS, TT, FF; committed from this trial, dc75810) | signoff rebuilt | met |
+| top views | committed `views/` equal the built ones | equal (LEF, Liberty at SS, TT, FF; committed from trial 9, dc75810, which the release run rebuilt unchanged) | signoff rebuilt | met |
 | sustained transmit rate, peak-load workload | at least 800 Mpps | 800.0 Mpps at seed 1; 800.0 on seeds 1 to 12 with no idle `tx_out` cycle (`make rate`) | signoff goals (bench) | met on the workload; 778 to 791 with no row shared (What is open) |
 | descriptor to transmit latency | at most 16 cycles | 14 | signoff bench | met |
 | NACK to replay latency | at most 22 cycles | 17 | signoff bench | met |
@@ -113,37 +108,32 @@ plan at 1,024.
 - The Murphi pipeline model runs the start allowance at 12 cycles, not the
   RTL's 20. A copy at 20 passed once, with 526,372 states in 295 s, too
   near the five-minute limit for `make model` to run it.
-- Release 1.2 is not declared. Trial 9 is a trial, not the release run:
-  its build folder was trial 8's with the stages whose inputs changed run
-  again, and its sign-off ran step by step (`runs/release_1_2.rst`,
-  sections Trial 8 and Trial 9). The release run is one clean `make
-  NUM_THREADS=8 signoff` of main from an empty build folder, which should
-  rebuild trial 9 exactly (both levels' stages repeat at a fixed thread
-  count, and trial 9's slice ECO repeated trial 8's byte for byte), and
-  `signoff run --release` at both levels.
 - Hold buffers: 6,713 at the top and 4,902 in each slice in release 1.1;
   release 1.2 aims at half of each (3,350 and 2,450) and misses both:
-  trial 9 reads 5,423 at the top and 3,065 in the slice
+  the release run reads 5,423 at the top and 3,065 in the slice
   (`scripts/cell_breakdown.tcl`). Three attempts at the slice are recorded:
   balanced trees and SRAM branches (trial 1), routed-stage changes (trial
   2), and input registers clocked early, which moved none of 645 registers
   because the paths that they launch lack the hold slack to pay for it.
-  What remains in the slice is the input ports' budget (1,298 buffers in
-  trial 9: a minimum input delay of 0 counted from the mean arrival, with
-  no common clock path) and scan hops (754). At the top the largest
+  What remains in the slice is the input ports' budget (1,298 buffers:
+  a minimum input delay of 0 counted from the mean arrival, with no
+  common clock path) and scan hops (754). At the top the largest
   classes are scan hops (1,728), the slices' outputs (1,219), input ports
   (1,049) and register to register (597). The top's ECO keeps its 15 ps
   hold margin only on the registers that the slices' outputs load, and
   3 ps elsewhere.
-- The hierarchy's clock offset (item 5 of release 1.2), not measured
-  again since trial 6: on trial 6's routed top, read flat, the top's own
-  `core_clk` registers stand 24.2 ps after the slices' mean at SS and the
-  flat reference 17.8 ps before the top's mean (target 5 ps); `ring_clk`: reference 6.7 ps after the top's
-  mean. The tree stage had aimed the slices 7 ps early and ended 1.5 ps
-  from that aim, so routing moved the top's tree 15.7 ps later (trial 1:
-  2.5 ps the other way); the aim is not changed on one reading. The
-  top's clock wires are estimated at M5's resistance (the slice's at M3's),
-  since its tree stage does not converge under the M3 estimate.
+- The hierarchy's clock offset, read flat on the release run's routed
+  layout (`scripts/flat_vs_views.tcl`, mean late arrival of each part's
+  `core_clk` registers): the top's own registers stand 7.0 ps after the
+  slices' mean at SS and 10.7 ps at FF, against the tree stage's aim of
+  7 ps, and the flat reference 3.8 ps before the top's mean at SS (aim 5
+  ps) and 8.9 ps at FF. `ring_clk`: reference 4.1 ps after the top's
+  mean at SS. Trial 6 read 24.2 and 17.8 ps at SS. The tree stage has
+  balanced the port registers again after its group shifts since then
+  (commit da120f1), and no layout between trial 6 and the release run
+  was read flat, so what moved the offset is not known.
+  The top's clock wires are estimated at M5's resistance (the slice's at
+  M3's), since its tree stage does not converge under the M3 estimate.
 - Surviving mutants on the repaired RTL: slice 6 and 97 (and 23 and 102,
   proved equivalent by `tests/equiv/count_pend`), top 10, 13 and 17, each
   with its reason in `runs/release_1_0.rst`, and top 91 (control), which
