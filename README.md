@@ -155,7 +155,8 @@ Release 1.0 (commit 9446229, `runs/release_1_0.rst`) was the first
 clean `make signoff` of both levels; its surviving mutants are listed
 there. Release 1.1 (commit 5452375, `runs/release_1_1.rst`) is the first
 signed off at both levels, after two layout trials of its RTL recorded
-there. Routes 5 to 7 (`runs/route_5.rst`, `runs/route_7.rst`) were trial
+there. Release 1.2 (commit 064d14a, `runs/release_1_2.rst`) followed nine
+layout trials, and its release run repeated trial 9 exactly. Routes 5 to 7 (`runs/route_5.rst`, `runs/route_7.rst`) were trial
 copies that closed clock-pin slew, port-register skew, hold, data slew and
 the M4.W.3 markers one class at a time. The closure runs
 (`runs/closure_run.rst`) are clean runs of the whole flow, and
